@@ -49,3 +49,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/dwt_func.sdc
 export HOLD_SLACK_MARGIN = 10
+# the repairs after the tree and after global route work on the worst 5% of failing endpoints
+# (run t5), which keeps them to minutes at this size
+export TNS_END_PERCENT = 5
