@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff
+.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage
 
 synth:
 	$(ORFS) synth
@@ -46,9 +46,10 @@ views: finish
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || cp $(FLOW_RESULTS)/6_*.spef $(VIEWS)/
 
 # Placement and its repair stop the CI flow on an unconstrained endpoint, a constraint that matches nothing,
-# a misplaced memory or a floating supply.
+# a misplaced memory or a floating supply. CI places without timing-driven global placement, which
+# saves about half an hour; none of its checks judges slack, and the sign-off runs place with it.
 ci-flow:
-	$(ORFS) 3_4_place_resized
+	$(ORFS) 3_4_place_resized GPL_TIMING_DRIVEN=0
 	! grep -E "STA-[0-9]+\] ((port|pin|cell|net|clock|instance|lib cell) '.*' not found|no valid objects)" \
 		$(FLOW_WORK)/logs/asap7/dwt/$(FLOW_VARIANT)/2_1_floorplan.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_gates.tcl RUN_LOG_NAME_STEM=flow_gates \
@@ -76,3 +77,23 @@ signoff: finish
 	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 include $(dir $(lastword $(MAKEFILE_LIST)))dft.mk
+
+# hold misses of a database with a built tree, by endpoint kind (HOLD_SHIFT_FREE=1 leaves scan_en free)
+hold-profile:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_profile.tcl RUN_LOG_NAME_STEM=hold_profile \
+		HOLD_DB=$(abspath $(or $(HOLD_DB),$(FLOW_RESULTS)/4_cts.odb)) HOLD_SDC=$(CURDIR)/constraints/dwt_func.sdc
+
+# ECO on the routed block (flow/eco.tcl) with the sign-off's extracted parasitics, as the eco variant:
+# its 6_1_fill.odb goes on through the flow's final report and GDS, and signoff judges it with -D variant=eco
+ECO_SPEF_DIR ?= $(BUILD)/signoff/dwt/parasitics
+ECO_RESULTS = $(CURDIR)/build/flow/eco/results/asap7/dwt/eco
+eco:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	rm -rf $(CURDIR)/build/flow/eco && mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(MAKE) --no-print-directory eco-stage FLOW_VARIANT=eco ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+
+eco-stage:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report do-gds

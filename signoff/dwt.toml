@@ -2,10 +2,14 @@ include = "signoff/dwt.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+# the flow variant judged: base, or eco after make eco
+variant = "base"
+
 [files]
 synth = "build/flow/base/results/asap7/dwt/base/1_2_yosys.v"
-odb = "build/flow/base/results/asap7/dwt/base/6_final.odb"
-gds = "build/flow/base/results/asap7/dwt/base/6_final.gds"
+odb = "build/flow/$variant/results/asap7/dwt/$variant/6_final.odb"
+gds = "build/flow/$variant/results/asap7/dwt/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
