@@ -911,6 +911,41 @@ measured.
 Registers that steer seam state, edge extension and filter mode are cloned
 after global placement, by location, until none drives more than 32 sinks.
 
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the register file crosses between ``clk`` and ``apb_pclk``, and each
+crossing has one scheme, which the sign-off's crossings check holds the
+netlist to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - ``CTRL`` intake enable
+     - ``apb_pclk`` to ``clk``
+     - a static level through a two-stage synchroniser
+   * - snapshot request
+     - ``clk`` to ``apb_pclk``
+     - a toggle through a two-stage synchroniser
+   * - snapshot acknowledge
+     - ``apb_pclk`` to ``clk``
+     - a toggle through a two-stage synchroniser
+   * - snapshot (status, errors, tile and drop counts)
+     - ``clk`` to ``apb_pclk``
+     - held from the request toggle until the acknowledge returns, and
+       captured on the synchronised toggle
+   * - error clears
+     - ``apb_pclk`` to ``clk``
+     - held from one capture to the next, and read by the core only on the
+       synchronised acknowledge
+   * - synchronised APB reset
+     - ``apb_pclk`` to ``clk``
+     - a two-stage synchroniser, which restarts the handshake only while both
+       resets are low
+
 Reset and test
 ~~~~~~~~~~~~~~
 

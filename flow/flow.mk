@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage
+.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage reports
 
 synth:
 	$(ORFS) synth
@@ -97,3 +97,12 @@ eco-stage:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report do-gds
+
+# timing of the final database at SS and FF in each mode, with the sign-off's parasitics read per corner
+REPORT_SPEF_DIR ?= $(BUILD)/signoff/dwt/parasitics
+reports:
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_reports.tcl RUN_LOG_NAME_STEM=6_final_reports_$$mode \
+	    REPORT_MODE=$$mode REPORT_DB=$(abspath $(or $(REPORT_DB),$(FLOW_RESULTS)/6_final.odb)) \
+	    REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR)) PROJECT_ROOT=$(CURDIR) || exit 1; \
+	done
