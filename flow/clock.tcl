@@ -1,6 +1,7 @@
 # memories onto the nearest ungated leaf of their own clock's tree
 set block [ord::get_db_block]
 set ::memory_buffers 0
+set ::memory_clock_levels [expr {[info exists ::env(MEMORY_CLOCK_LEVELS)] ? $::env(MEMORY_CLOCK_LEVELS) : 1}]
 foreach entry $::memory_clocks {
   lassign $entry name root
   set memory [$block findInst $name]
@@ -51,8 +52,15 @@ foreach entry $::memory_clocks {
 
   # A buffer of its own, fed from the leaf's parent beside the macro's pin, matches the
   # leaf's latency. The macro's clock pin is too heavy to share a leaf with the registers.
+  # MEMORY_CLOCK_LEVELS climbs further towards the root, so that the memory is clocked
+  # ahead of the registers that write it, by about one buffer stage a level.
   set leaf_driver [[$best getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
+  for {set level 1} {$level < $::memory_clock_levels} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_memory_[incr ::memory_buffers]]
   set net [odb::dbNet_create $block [$buffer getName]_clk]
   $net setSigType CLOCK
@@ -71,7 +79,16 @@ foreach entry $::memory_clocks {
 # again before timing repair, which the CTS step itself skips.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+# Shift paths are repaired with the functional ones: scan_en is left free here and in the
+# later stages, which read the constraints that this step writes. The sign-off holds it in
+# each mode.
+unset_case_analysis [get_ports scan_en]
+# The platform's list bars every weak cell, the hold delay cells among them.
+unset_dont_use [get_lib_cells HB*]
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_PROFILE_ONLY)]} {
+  return
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
