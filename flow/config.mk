@@ -47,6 +47,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+# Each memory's clock buffer hangs five tree levels above its nearest register leaf: from the
+# leaf's parent (run t5) the memory was clocked about 200 ps after the gated registers that
+# write it, and its inputs missed hold by 146 ps at SS (hold profile of r1's placement).
+export MEMORY_CLOCK_LEVELS = 5
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/dwt_func.sdc
 export HOLD_SLACK_MARGIN = 10
 # the repairs after the tree and after global route work on the worst 5% of failing endpoints
