@@ -45,6 +45,32 @@ set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $margin -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
+# The resizer stalls about 50 ps short at memory inputs (RSZ-0064). A delay cell is put in
+# front of each memory input that still misses hold at the fast corner, up to four a pin,
+# as long as its setup slack at the slow corner stays above 100 ps.
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max -1] {
+    set pin [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    if {![string match fakeram* [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]]} continue
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+    if {$setup < 100} continue
+    lappend pins [get_full_name $pin]
+  }
+  if {![llength $pins]} break
+  foreach name $pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    incr mended
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins [list $name] \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  }
+  puts "eco: round $round put a delay cell before [llength $pins] memory inputs"
+}
+
 # only new and resized cells move in legalisation
 set changed {}
 foreach inst [$block getInsts] {

@@ -22,6 +22,11 @@ with an empty HOME.
    * - cbb9a42
      - every step passed
      - 82 min
+   * - 0f9d5e4
+     - every step passed (``make test THREADS=4`` in a fresh clone with an
+       empty HOME and a bare environment, not through ``.ci/run``), with
+       placement without timing-driven passes
+     - 47 min
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers
@@ -33,6 +38,8 @@ for ``clk`` and ``rst_n``::
 Entries in ``signoff/dwt.toml`` give them, at the budgets the constraints
 already use, and the early sign-off then passed on the t4 database and in the
 CI run at cbb9a42 (lock, placement, exceptions, constrained, sdc). The CI
-test takes 82 minutes against the 20 aimed at, 43 of them in timing-driven
+test took 82 minutes against the 20 aimed at, 43 of them in timing-driven
 global placement and 19 in the resizer stage with the clones, scan chains and
-scan-net repair.
+scan-net repair. None of CI's checks judges slack, so from 0f9d5e4 its
+placement leaves out the timing-driven passes, and ``.ci/run`` runs at 14
+threads; at 4 threads the test then took 47 minutes.

@@ -1,0 +1,84 @@
+r1: the first whole run to the routed block
+===========================================
+
+``make place THREADS=11`` and then ``make signoff THREADS=10`` in a worktree,
+build folder under ``/var/cache``. Synthesis, floorplan and placement ran at
+commit 049db25 (the RTL of 59960f0); the worktree was moved to 1128557 before
+the clock tree, which changes only the tree step's script and settings, the
+sign-off configuration, documents and checks (no stage before the tree reads
+them). Synthesis gave 134,805 cells again and the outline script the same
+271.134 x 217.080 um die, and placement repeated t5 to the picosecond: setup
+WNS -57.0 ps at the same steering copies, 132,040 cells without taps.
+
+Clock tree
+----------
+
+The first tree step ran by mistake at 39e5666, whose tree script is t5's, and
+gave t5's result (24,650 BUFx2 hold buffers, hold WNS -121.6 ps at a memory
+write-data pin, RSZ-0064). It was stopped in global routing and not used.
+
+``make hold-profile`` (a new project script) counted the hold misses of a
+trial tree on the r1 placement by endpoint kind, before any repair, with
+``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint kind
+     - failing at FF
+     - worst at FF
+     - failing at SS
+     - worst at SS
+   * - scan flop D
+     - 1,867
+     - -38.3 ps
+     - 779
+     - -47.6 ps
+   * - scan flop SI
+     - 7,793
+     - -76.2 ps
+     - 5,067
+     - -99.8 ps
+   * - memory write data
+     - 840
+     - -138.9 ps
+     - 839
+     - -145.6 ps
+   * - memory address, enables
+     - 60
+     - -65.4 ps
+     - 14
+     - -27.3 ps
+
+Both kinds of register miss come from skew between clock-gated branches: the
+worst D path runs from a register whose gated branch is clocked at 453 ps (SS)
+to one clocked at 594 ps, two pipeline stages behind different gates. The
+memories missed most because each was clocked about 196 ps after the gated
+register that writes it: its clock buffer hung on the parent of the nearest
+register leaf, whose arrival was already later than the gated branches, and
+the buffer and its 57 um of wire added 102 ps. A tree built with
+``-balance_levels`` (trial ctsB) left the same misses and was not adopted.
+
+Two changes went into the tree step (commits d2960e3 and 1128557):
+
+* the repair now sees the shift paths (``scan_en`` free after the constraints
+  are read again) and may use the HB delay cells, which the platform's
+  weak-cell pattern bars. A trial with only this change ended with 5,243 hold
+  buffers (t5: 24,648) and hold WNS -51.3 ps at a memory input;
+* each memory's clock buffer hangs five tree levels higher
+  (``MEMORY_CLOCK_LEVELS = 5``), on the net after ``clkbuf_0_clk_regs``.
+
+The step took 9.5 minutes. The repair inserted 10,544 hold buffers (+6.3%
+area) and stopped at hold WNS -49.4 ps at FF, again at a memory write-data
+pin (RSZ-0064). Read again with ``make hold-profile``, 729 endpoints missed
+hold at FF (490 SI pins to -44.1 ps, 237 memory write-data pins to -49.4 ps,
+2 D pins to -3.1 ps) and 19 SI pins at SS (to -12.0 ps). The memory clock now
+leaves the root level at 215 ps (FF), but its buffer and the long wire from
+the centre to the north row take 176 ps, so it still arrives after its
+writers. Setup after the tree was -33.2 ps, at one level-1 clock-gate enable.
+
+Global route
+------------
+
+No overflow, 20% of the routing resource (M2 35.3%, M3 35.3%, M4 20.1%, M5
+10.8%, M6 8.2%, M7 1.0%), 1,119,903 um. Pin access took 10.5 minutes.
