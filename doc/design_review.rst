@@ -252,3 +252,19 @@ These were found while testing and are not covered yet.
 * A steering-register copy shares its original's D logic, which then drives
   copies spread over their sinks. The worst paths after placement end at
   such copies.
+* The sign-off's rtl check, run on the placed netlist of run r1 (a preview
+  with the placed database standing in for the final one), finds 1,178
+  registers whose next state differs from the RTL, most in the level-3 slot
+  registers and the level-2 seam state, and the enables of both level-2
+  macros, while equiv (final against synthesised netlist) and gatesim (the
+  bench on both netlists) pass. The cause is not found. Until it is, a
+  difference between the netlist and the RTL in cases that the bench does
+  not reach is not ruled out.
+* The memories' clocks come from the register tree's root level through one
+  buffer each and a wire of up to about 150 um, and still arrive after the
+  gated registers that write them (run r1). The resizer then stalls about
+  50 ps short of hold at the write-data pins.
+* Clock-gated branches of the tree are balanced only coarsely: two adjacent
+  level-1 stages behind different gates were clocked 141 ps apart at SS
+  before repair (run r1), and the hold repair covers the difference with
+  about 10,000 delay cells.

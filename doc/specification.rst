@@ -797,8 +797,17 @@ The outline is a 1.25:1 rectangle at 54% utilisation, where utilisation is
 the standard-cell and macro area of the scan netlist over the core area less
 the keep-out. The macros take 9,831 um2 (six of 16.72 x 84 um and two of
 16.72 x 42 um). With an estimate of 7,000 um2 of cells, the core is
-16,831 / 0.54 + 900 = 32,069 um2, about 200 x 160 um. The outline is fixed at
-RTL freeze from the scan netlist and is not fixed yet.
+16,831 / 0.54 + 900 = 32,069 um2, about 200 x 160 um. That estimate was
+made before the RTL was written; the outline is fixed at RTL freeze from the
+scan netlist.
+
+The RTL is frozen at the RTL of commit 59960f0. Its scan netlist has
+20,908.1 um2 of cells, with each flop counted as its scan twin, and the
+macros 9,831.4 um2, so the core is 30,739.5 / 0.54 + 836.4 um2 of keep-out
+= 57,761.3 um2. At 1.25:1, snapped to sites and rows and inset 1.08 um, the
+die is 271.134 x 217.080 um (58,858 um2) and the core 268.974 x 214.920 um,
+from (1.08, 1.08) to (270.054, 216.0). From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test.
 
 The eight macros stand in a row along the north edge, in facing pairs that
 share a pin channel of about 14 um. Each macro has its pins on one long side
