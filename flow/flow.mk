@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage reports
+.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage reports picture
 
 synth:
 	$(ORFS) synth
@@ -106,3 +106,8 @@ reports:
 	    REPORT_MODE=$$mode REPORT_DB=$(abspath $(or $(REPORT_DB),$(FLOW_RESULTS)/6_final.odb)) \
 	    REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR)) PROJECT_ROOT=$(CURDIR) || exit 1; \
 	done
+
+# the routed layout as a small PNG for the README (runs/layout.png), from the final GDS
+picture:
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(or $(PICTURE_PNG),runs/layout.png) 560

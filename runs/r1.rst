@@ -82,3 +82,22 @@ Global route
 
 No overflow, 20% of the routing resource (M2 35.3%, M3 35.3%, M4 20.1%, M5
 10.8%, M6 8.2%, M7 1.0%), 1,119,903 um. Pin access took 10.5 minutes.
+
+With global-route parasitics the repair found 191 setup and 1,778 hold
+misses. Setup stayed at -34.0 ps at the same level-1 clock-gate enable
+(RSZ-0062). The hold repair, with BUFx2 only (the flow's global-route step
+sets the platform's list again, which bars the delay cells), took 47 minutes
+and 3,985 buffers and ended with no hold miss within the 10 ps margin: the
+memory write-data pins, where the tree step's repair had stalled at -49 ps,
+were mended here one buffer at a time. The design then had 162,923 cells
+with taps. Antenna repair found nothing, since ASAP7 has no antenna rules.
+The whole step took 63 minutes, at 10 threads.
+
+A second global route without the repair (trial grtb, 5 threads) was
+started from the same tree as a fallback while the repair ran, and stopped
+unused when the repair ended.
+
+Detailed route
+--------------
+
+From the global route, ``make signoff`` went on at 14 threads.
