@@ -11,3 +11,6 @@ t4-place,59960f0,placement without timing-driven GP,-306.9,-59.2,,,,21738,135164
 t5-place,59960f0,placement,-57.0,-2.3,,,,21538,132040,timing-driven placement; worst paths at steering copies; stage spread 170.9 ps
 t5-cts,59960f0,clock tree with repair,-31.7,-0.03,-122.2,,,24552,,24648 hold buffers; hold not met at SS (-109.9 ps) or FF; clk setup skew 294.7 ps
 t5-grt,59960f0,global route (before its repairs),,,,0,,,,no overflow; 20% of the routing resource; 1119297 um over 161835 nets; stopped by the end of the session
+r1-place,049db25 (RTL of 59960f0),placement,-57.0,-2.3,,,,21538,132040,repeats t5 to the picosecond at 11 threads
+r1-cts,1128557 (RTL of 59960f0),clock tree with repair,-33.2,,-49.4,,,,,memories clocked five levels up; scan_en free and HB delay cells in the repair; 10544 hold buffers; hold misses left at memory write data (RSZ-0064)
+r1-grt,1128557 (RTL of 59960f0),global route with repair,-34.0,,,0,,,,3985 more hold buffers (162923 cells in the legaliser's count); no hold miss within the 10 ps margin at global-route parasitics; setup miss at one level-1 clock-gate enable

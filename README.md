@@ -10,7 +10,7 @@ and 3 in serial engines, and the seam state between blocks is held in eight
 single-port SRAM macros. It is one flat ASAP7 block, `dwt`, clocked at
 1.125 GHz (888 ps), with a register file on a 100 MHz APB clock.
 
-<img src="runs/place.png" alt="placed block (run t5)" width="420">
+<img src="runs/place.png" alt="placed block (run t5; run r1 placed the same)" width="420">
 
 The documents are in `doc/`: the specification, the interface specification
 (the contract at the ports), the integration notes and the design review.
@@ -18,11 +18,12 @@ The documents are in `doc/`: the specification, the interface specification
 
 ## Status
 
-The RTL figures come from commit 59960f0, and the flow figures from runs on
-that commit, named beside each figure (records in `runs/`). Commits after it
-change documents, records, checks and the early sign-off's port budgets only.
-Nothing is signed off: only a full `signoff` run with the verdict SIGNOFF
-PASS signs the block off, and none has run yet.
+The RTL is frozen at the RTL of commit 59960f0, with the outline fixed from
+its scan netlist at 271.134 x 217.080 um (58,858 um2 of die). The RTL
+figures come from that RTL, and the flow figures from the runs named beside
+each figure (records in `runs/`): run r1 is `make signoff` in a worktree at
+1128557, on the frozen RTL. Nothing is signed off: only a full `signoff` run
+with the verdict SIGNOFF PASS signs the block off, and none has completed.
 
 Closed:
 
@@ -31,10 +32,14 @@ Closed:
   five bench runs pass, with the interior latency 28 cycles for every
   interior coefficient and at most 36 for any.
 * `signoff` passes lock, design, bench, coverage (100% of lines, 99.45% of
-  branches) and mutants, and CI runs them. The CI test (`.ci/run`) passed in
-  full at commit cbb9a42, in 82 minutes, with the early sign-off (lock,
-  placement, exceptions, constrained, sdc) and the floorplan check on the
-  placed database.
+  branches) and mutants, and CI runs them. The CI test passed in full at
+  cbb9a42 through `.ci/run` (82 minutes), and at 0f9d5e4 as `make test` with
+  4 threads in a fresh clone with an empty HOME (47 minutes), with the early
+  sign-off (lock, placement, exceptions, constrained, sdc) and the floorplan
+  check, which includes the scan chains and the routing layers.
+* On run r1's placed netlist, `signoff` passes structure, crossings (with an
+  entry for each crossing of the register file), equiv and gatesim (the
+  bench on the synthesised and placed netlists).
 * The floorplan of the plan is built and checked: outline at 54% utilisation
   plus the keep-out at 1.25:1, the memories in facing pairs along the north
   edge, pins by interface and edge, the keep-out as a placement blockage and
@@ -43,23 +48,32 @@ Closed:
 * Scan flops replace functional flops before placement, nine chains are
   stitched by location, steering registers are cloned to 32 sinks, and a
   netlist simulation shifts a pattern through every chain (run t5).
+* Hold is repaired after the tree and after global route: the tree step now
+  repairs shift paths too, with the HB delay cells, and clocks the memories
+  from the root level of the register tree. Run r1 left no hold miss within
+  the 10 ps margin at global-route parasitics, with 14,529 hold cells, where
+  run t5 had stopped 122 ps short with 24,648.
 
 Open:
 
-* Timing. After placement setup WNS is -57.0 ps and TNS -2.3 ns (run t5),
-  against about -44 ps aimed at, and after the clock tree -31.7 ps at one
-  clock-gate enable. Hold is not met after the tree (-122 ps at FF, at
-  memory inputs). The level-1 stage-slack spread is 170.9 ps against 120 ps.
+* Setup. After placement WNS is -57.0 ps and TNS -2.3 ns (runs t5 and r1),
+  against about -44 ps aimed at. After the tree and after global route one
+  level-1 clock-gate enable misses by 34 ps (run r1).
+* The level-1 stage-slack spread is 170.9 ps at placement against 120 ps.
+  R9's equal-delay cut of the level-1 stages is an RTL change, which the
+  freeze now admits only with this report as its reason.
+* The sign-off's rtl check fails on r1's placed netlist (1,178 registers and
+  two macro enables differ from the RTL), though equiv and gatesim pass; the
+  cause is not found (design review, section Known weaknesses).
+* Run r1 was in detailed routing at the end of this session, so the GDS, the
+  full `signoff` run in both modes (IR drop, DRC, LVS, extracted timing and
+  the rest) and the layout picture of the routed block are not made.
+  Detailed routing at 14 threads took 47 GB and went into swap.
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
 * The block has 134,805 cells after synthesis against the plan's 48,000
   placed instances.
-* Detailed routing, GDS, the full `signoff` run in both modes (so IR drop,
-  DRC, LVS, extracted timing and the rest) and RTL freeze are not done, so
-  the outline is not frozen. Run t5 built the clock tree and reached global
-  routing with no overflow. `make signoff` and `make views` have not yet run
-  to the end.
 
 `signoff/pending` lists every open item with its figure and cause.
 
@@ -67,18 +81,18 @@ Open:
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock `clk` | 888 ps at SS | setup WNS -57.0 ps placed, -31.7 ps after the tree | run t5 |
-| hold | met at SS and FF | -109.9 ps at SS, -122.2 ps at FF after the tree | run t5 |
+| clock `clk` | 888 ps at SS | setup WNS -57.0 ps placed, -33.2 ps after the tree, -34.0 ps after global route | runs t5, r1 |
+| hold | met at SS and FF | none within 10 ps after global route (placement and global-route parasitics); not measured on the routed block | run r1 |
 | level-1 latency, interior | equal for every coefficient | 28 cycles, every interior coefficient | bench `workload` |
 | level-1 latency, largest | 36 cycles | 36 cycles | bench, every run |
 | 9/7 tile of 256, first to last beat | 16,384 cycles | 16,888 cycles | bench `workload` |
 | tile cycles times lanes | 65,536 at most | 67,552 | bench `workload` |
 | placed instances | about 48,000 | 134,805 cells after synthesis, 132,040 placed without taps | runs t4, t5 |
-| utilisation and outline | 54%, 1.25:1 | 54.3%, 1.249:1 (271.1 x 217.1 um, not frozen) | floorplan check, runs t4, t5 |
+| utilisation and outline | 54%, 1.25:1 | 54.3%, 1.249:1 (271.134 x 217.080 um, frozen) | floorplan check, runs t5, r1 |
 | level-1 stage-slack spread | 120 ps at most | 170.9 ps | `make stage-spread`, run t5 |
 | SLVT share | 35% at most | 8.0% | `make vt-share`, run t5 |
 | steering-register fanout | 32 sinks at most | 32 | `make steering-fanout`, run t5 |
-| global-route overflow | none | none, 20% of the routing resource | run t5 |
+| global-route overflow | none | none, 20% of the routing resource; the incremental routes after the repairs reported none | runs t5, r1 |
 | static IR drop | 3% at most | not measured yet | needs the routed block |
 
 ## Tools
