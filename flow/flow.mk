@@ -107,7 +107,9 @@ reports:
 	    REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR)) PROJECT_ROOT=$(CURDIR) || exit 1; \
 	done
 
-# the routed layout as a small PNG for the README (runs/layout.png), from the final GDS
+# the routed layout as a small PNG for the README (runs/layout.png): the routing view that the flow's
+# final report saves, scaled down by ImageMagick
 picture:
-	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds \
-		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(or $(PICTURE_PNG),runs/layout.png) 560
+	test -f $(FLOW_WORK)/reports/asap7/dwt/$(FLOW_VARIANT)/final_routing.webp.png
+	convert $(FLOW_WORK)/reports/asap7/dwt/$(FLOW_VARIANT)/final_routing.webp.png -resize 480x \
+		-colors 64 -strip $(or $(PICTURE_PNG),runs/layout.png)

@@ -10,7 +10,7 @@ and 3 in serial engines, and the seam state between blocks is held in eight
 single-port SRAM macros. It is one flat ASAP7 block, `dwt`, clocked at
 1.125 GHz (888 ps), with a register file on a 100 MHz APB clock.
 
-<img src="runs/place.png" alt="placed block (run t5; run r1 placed the same)" width="420">
+<img src="runs/layout.png" alt="routed block, run r1: the memory row on the north edge, the keep-out in the south-east corner" width="480">
 
 The documents are in `doc/`: the specification, the interface specification
 (the contract at the ports), the integration notes and the design review.
@@ -116,7 +116,7 @@ Verilog, KLayout and Python 3.
 | `make reports` | timing of the final database in both modes at SS and FF, with the sign-off's parasitics read per corner |
 | `make eco` | the ECO stage on the routed block (hold and setup repair with the sign-off's parasitics, delay cells at memory inputs, reroute of the changed nets, final report and GDS) as the flow variant `eco`, which `signoff run signoff/dwt.toml -D variant=eco` judges |
 | `make hold-profile` | hold misses of a database with a built tree, by endpoint kind, with the worst path of each |
-| `make picture` | the routed layout as a small PNG, from the final GDS |
+| `make picture` | the routed layout as a small PNG (`runs/layout.png`), scaled from the routing view that the flow's final report saves |
 | `make scan-shift`, `reset-x`, `vt-share`, `steering-fanout`, `stage-spread`, `floorplan-check` | the project's own checks, each on the placed database by default |
 
 `make` reads `THREADS` (4 by default) for every tool. Results go to
