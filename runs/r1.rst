@@ -100,4 +100,85 @@ unused when the repair ended.
 Detailed route
 --------------
 
-From the global route, ``make signoff`` went on at 14 threads.
+From the global route, ``make signoff`` went on at 14 threads. The router
+took 47 GB, the whole memory, and went on in a swap file of 32 GB made for
+it (up to 16 GB used). Pin access took about 8 minutes. Violations by
+iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - minutes
+   * - 0
+     - 46,993 (most on M2: end-of-line keep-out 12,087, recheck 9,787,
+       shorts 4,156)
+     - 39
+   * - 1
+     - 5,472
+     - 49
+   * - 2
+     - 3,554
+     - 36
+   * - 3
+     - 66
+     - 18
+   * - 4 to 7
+     - 16, then 10, then 0
+     - about 30 together
+
+Detailed routing ended with no violation after 2 h 44 min (peak 48.9 GB with
+the swap). Wire after iteration 0: 858,855 um and 1,616,941 vias, none on M1,
+M8 or M9. Fill cells, the final report (extraction with the platform's RCX
+rules and the flow's own drop analysis) and the GDS followed.
+
+The routed block
+----------------
+
+The layout picture (``runs/layout.png``, ``make picture``) is the flow's
+routing view: the cells gather at the memory row and in the centre at the
+placement density of 0.65, and leave the south-west of the core nearly empty.
+
+The flow's own drop analysis, with its own power estimate, read a worst drop
+of 34.9 mV on VDD; the sign-off's ir check, at the workload's power, passed
+(below).
+
+``make signoff`` then started the full ``signoff`` run in both modes at 14
+threads. It had not finished when the session ended; the checks that had
+finished by then, as printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - lock, design, bench, coverage, mutants, size, structure, crossings,
+       equiv, gatesim, placement, grid, macros, lvs, parasitics, corners,
+       power, ir
+     - PASS
+   * - drc
+     - PASS, on 124 of the die's 616 windows, which the check draws; the
+       memories are taken as their LEF pins, having no layout
+   * - antenna, frozen, rebuilt
+     - N/A (no antenna rules in the kit; nothing frozen or rebuilt listed)
+   * - electrical
+     - FAIL: 87 pins over the 320 ps slew limit at SS (75 at FF), worst
+       525 ps at a level-1 cell input and 513 ps at a clock gate's test
+       enable
+   * - slack
+     - FAIL: setup at SS -37.2 ps, 8 of 62,272 endpoints, 74 ps in all, worst
+       from a level-2 lane valid to the level-2 seam write data; hold -16.0 ps
+       at SS and -12.4 ps at FF at one endpoint only, from ``scan_in[1]`` to a
+       scan input of the LL1 FIFO, in both modes. Every other hold check is
+       met.
+   * - rtl
+     - FAIL, as on the placed netlist: 13,774 of 30,490 registers' next
+       states, 6 outputs (``l1_linkup`` and five read-data bits) and the
+       enables of both level-2 macros differ from the RTL; 427 RTL and 1,164
+       netlist registers have no partner
+
+The mutants check again reported two survivors, the two in redundant logic
+that the design review lists. Routing, clocks, sdc, constrained,
+exceptions, goals, levels, faults and record had not reported, so no verdict
+was given and no ``runs/signoff.csv`` was written.

@@ -14,3 +14,4 @@ t5-grt,59960f0,global route (before its repairs),,,,0,,,,no overflow; 20% of the
 r1-place,049db25 (RTL of 59960f0),placement,-57.0,-2.3,,,,21538,132040,repeats t5 to the picosecond at 11 threads
 r1-cts,1128557 (RTL of 59960f0),clock tree with repair,-33.2,,-49.4,,,,,memories clocked five levels up; scan_en free and HB delay cells in the repair; 10544 hold buffers; hold misses left at memory write data (RSZ-0064)
 r1-grt,1128557 (RTL of 59960f0),global route with repair,-34.0,,,0,,,,3985 more hold buffers (162923 cells in the legaliser's count); no hold miss within the 10 ps margin at global-route parasitics; setup miss at one level-1 clock-gate enable
+r1-route,1128557 (RTL of 59960f0),detailed route and GDS; full signoff run unfinished,-37.2,-0.07,-12.4,0,0,,,router violations 46993 then 5472 3554 66 16 10 0; signoff slack on the extracted block: 8 setup endpoints and one hold endpoint (scan_in[1]) miss; hold -16.0 ps at SS

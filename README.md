@@ -22,8 +22,9 @@ The RTL is frozen at the RTL of commit 59960f0, with the outline fixed from
 its scan netlist at 271.134 x 217.080 um (58,858 um2 of die). The RTL
 figures come from that RTL, and the flow figures from the runs named beside
 each figure (records in `runs/`): run r1 is `make signoff` in a worktree at
-1128557, on the frozen RTL. Nothing is signed off: only a full `signoff` run
-with the verdict SIGNOFF PASS signs the block off, and none has completed.
+1128557, on the frozen RTL, routed to GDS. Nothing is signed off: only a
+full `signoff` run with the verdict SIGNOFF PASS signs the block off, and
+none has completed.
 
 Closed:
 
@@ -37,9 +38,6 @@ Closed:
   4 threads in a fresh clone with an empty HOME (47 minutes), with the early
   sign-off (lock, placement, exceptions, constrained, sdc) and the floorplan
   check, which includes the scan chains and the routing layers.
-* On run r1's placed netlist, `signoff` passes structure, crossings (with an
-  entry for each crossing of the register file), equiv and gatesim (the
-  bench on the synthesised and placed netlists).
 * The floorplan of the plan is built and checked: outline at 54% utilisation
   plus the keep-out at 1.25:1, the memories in facing pairs along the north
   edge, pins by interface and edge, the keep-out as a placement blockage and
@@ -48,27 +46,37 @@ Closed:
 * Scan flops replace functional flops before placement, nine chains are
   stitched by location, steering registers are cloned to 32 sinks, and a
   netlist simulation shifts a pattern through every chain (run t5).
-* Hold is repaired after the tree and after global route: the tree step now
+* Hold is repaired after the tree and after global route: the tree step
   repairs shift paths too, with the HB delay cells, and clocks the memories
-  from the root level of the register tree. Run r1 left no hold miss within
-  the 10 ps margin at global-route parasitics, with 14,529 hold cells, where
-  run t5 had stopped 122 ps short with 24,648.
+  from the root level of the register tree (run r1; run t5 had stopped
+  122 ps short with 24,648 buffers). On the routed, extracted block every
+  hold check is met in both modes at SS, TT and FF but one, at an input port
+  (below).
+* Run r1 routed the block with no router violation and streamed the GDS.
+  On it, the full `signoff` run passed lock, design, bench, coverage,
+  mutants, size, structure, crossings, equiv, gatesim, placement, grid,
+  macros, lvs, drc (on the windows it draws), parasitics, corners, power and
+  ir before the session ended (runs/r1.rst).
 
 Open:
 
-* Setup. After placement WNS is -57.0 ps and TNS -2.3 ns (runs t5 and r1),
-  against about -44 ps aimed at. After the tree and after global route one
-  level-1 clock-gate enable misses by 34 ps (run r1).
+* The full `signoff` run on r1 had not finished when the session ended:
+  routing, clocks, sdc, constrained, exceptions, goals and record had not
+  reported, so there is no verdict and no `runs/signoff.csv`.
+* Timing on the routed block (signoff's slack check): setup at SS misses by
+  37.2 ps at 8 of 62,272 endpoints (74 ps in all), worst from a level-2 lane
+  valid to the level-2 seam write data; hold misses at one endpoint, from
+  `scan_in[1]` to a scan input of the LL1 FIFO (-16.0 ps at SS, -12.4 ps at
+  FF). After placement setup WNS is -57.0 ps and TNS -2.3 ns (runs t5 and
+  r1), against about -44 ps aimed at.
+* Slew: 87 pins exceed the 320 ps limit at SS (worst 525 ps), among them
+  clock-gate test enables on the `scan_mode` net.
+* The sign-off's rtl check fails (13,774 registers' next states, six outputs
+  and two macro enables differ from the RTL), while equiv and gatesim pass;
+  the cause is not found (design review, section Known weaknesses).
 * The level-1 stage-slack spread is 170.9 ps at placement against 120 ps.
   R9's equal-delay cut of the level-1 stages is an RTL change, which the
   freeze now admits only with this report as its reason.
-* The sign-off's rtl check fails on r1's placed netlist (1,178 registers and
-  two macro enables differ from the RTL), though equiv and gatesim pass; the
-  cause is not found (design review, section Known weaknesses).
-* Run r1 was in detailed routing at the end of this session, so the GDS, the
-  full `signoff` run in both modes (IR drop, DRC, LVS, extracted timing and
-  the rest) and the layout picture of the routed block are not made.
-  Detailed routing at 14 threads took 47 GB and went into swap.
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
@@ -81,8 +89,8 @@ Open:
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock `clk` | 888 ps at SS | setup WNS -57.0 ps placed, -33.2 ps after the tree, -34.0 ps after global route | runs t5, r1 |
-| hold | met at SS and FF | none within 10 ps after global route (placement and global-route parasitics); not measured on the routed block | run r1 |
+| clock `clk` | 888 ps at SS | setup WNS -37.2 ps on the routed block (8 endpoints); -57.0 ps placed | run r1 (signoff slack), runs t5, r1 |
+| hold | met at SS and FF | met but at one endpoint from `scan_in[1]`: -16.0 ps at SS, -12.4 ps at FF | run r1 (signoff slack) |
 | level-1 latency, interior | equal for every coefficient | 28 cycles, every interior coefficient | bench `workload` |
 | level-1 latency, largest | 36 cycles | 36 cycles | bench, every run |
 | 9/7 tile of 256, first to last beat | 16,384 cycles | 16,888 cycles | bench `workload` |
@@ -93,7 +101,7 @@ Open:
 | SLVT share | 35% at most | 8.0% | `make vt-share`, run t5 |
 | steering-register fanout | 32 sinks at most | 32 | `make steering-fanout`, run t5 |
 | global-route overflow | none | none, 20% of the routing resource; the incremental routes after the repairs reported none | runs t5, r1 |
-| static IR drop | 3% at most | not measured yet | needs the routed block |
+| static IR drop | 3% at most | within the limit (signoff ir passed; its figure is in the report that the unfinished run did not write) | run r1 |
 
 ## Tools
 
