@@ -155,8 +155,12 @@ finished by then, as printed:
      - verdict
    * - lock, design, bench, coverage, mutants, size, structure, crossings,
        equiv, gatesim, placement, grid, macros, lvs, parasitics, corners,
-       power, ir
+       power, ir, sdc, constrained, exceptions
      - PASS
+   * - clocks
+     - FAIL: three port registers clocked over 44.4 ps from the mean arrival
+       at SS (worst 75.8 ps, a level-3 seam bank-address register), and 8
+       clock pins over the 60 ps clock slew at TT (64.6 ps)
    * - drc
      - PASS, on 124 of the die's 616 windows, which the check draws; the
        memories are taken as their LEF pins, having no layout
@@ -179,6 +183,5 @@ finished by then, as printed:
        netlist registers have no partner
 
 The mutants check again reported two survivors, the two in redundant logic
-that the design review lists. Routing, clocks, sdc, constrained,
-exceptions, goals, levels, faults and record had not reported, so no verdict
+that the design review lists. Routing, goals, levels, faults and record had not reported, so no verdict
 was given and no ``runs/signoff.csv`` was written.

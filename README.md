@@ -55,14 +55,13 @@ Closed:
 * Run r1 routed the block with no router violation and streamed the GDS.
   On it, the full `signoff` run passed lock, design, bench, coverage,
   mutants, size, structure, crossings, equiv, gatesim, placement, grid,
-  macros, lvs, drc (on the windows it draws), parasitics, corners, power and
-  ir before the session ended (runs/r1.rst).
+  macros, lvs, drc (on the windows it draws), parasitics, corners, power,
+  ir, sdc, constrained and exceptions before the session ended; clocks failed (runs/r1.rst).
 
 Open:
 
 * The full `signoff` run on r1 had not finished when the session ended:
-  routing, clocks, sdc, constrained, exceptions, goals and record had not
-  reported, so there is no verdict and no `runs/signoff.csv`.
+  routing, goals and record had not reported, so there is no verdict and no `runs/signoff.csv`.
 * Timing on the routed block (signoff's slack check): setup at SS misses by
   37.2 ps at 8 of 62,272 endpoints (74 ps in all), worst from a level-2 lane
   valid to the level-2 seam write data; hold misses at one endpoint, from
