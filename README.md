@@ -70,6 +70,9 @@ Open:
   r1), against about -44 ps aimed at.
 * Slew: 87 pins exceed the 320 ps limit at SS (worst 525 ps), among them
   clock-gate test enables on the `scan_mode` net.
+* Clocks: three port registers are clocked up to 75.8 ps from the mean
+  arrival at SS against 44.4 ps, and 8 clock pins reach 64.6 ps of slew at
+  TT against 60 ps (signoff clocks, run r1).
 * The sign-off's rtl check fails (13,774 registers' next states, six outputs
   and two macro enables differ from the RTL), while equiv and gatesim pass;
   the cause is not found (design review, section Known weaknesses).
