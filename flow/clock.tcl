@@ -1,4 +1,5 @@
-# memories onto the nearest ungated leaf of their own clock's tree
+# memories onto their own clock's register tree, near their nearest ungated leaf or, with
+# MEMORY_CLOCK_LEVELS, that many levels towards the root
 set block [ord::get_db_block]
 set ::memory_buffers 0
 set ::memory_clock_levels [expr {[info exists ::env(MEMORY_CLOCK_LEVELS)] ? $::env(MEMORY_CLOCK_LEVELS) : 1}]

@@ -59,6 +59,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export MEMORY_CLOCK_LEVELS = 5
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/dwt_func.sdc
 export HOLD_SLACK_MARGIN = 10
-# the repairs after the tree and after global route work on the worst 5% of failing endpoints
-# (run t5), which keeps them to minutes at this size
+# the setup repairs after the tree and after global route work on the worst 5% of failing
+# endpoints (run t5); hold repair is not limited by it, and after global route took 47 minutes (r1)
 export TNS_END_PERCENT = 5

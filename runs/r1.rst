@@ -185,3 +185,12 @@ finished by then, as printed:
 The mutants check again reported two survivors, the two in redundant logic
 that the design review lists. Routing, goals, levels, faults and record had not reported, so no verdict
 was given and no ``runs/signoff.csv`` was written.
+
+Frozen outline
+--------------
+
+After the freeze put the outline in ``flow/config.mk``, the floorplan step
+was run again on r1's synthesised database with the committed configuration
+(variant frz): the die (271.134 x 217.080 um), the core (1.08, 1.08 to
+270.054, 216.0) and the 796 rows equal r1's, and the outline script reports
+54.0% utilisation of the frozen core.

@@ -62,6 +62,9 @@ Open:
 
 * The full `signoff` run on r1 had not finished when the session ended:
   routing, goals and record had not reported, so there is no verdict and no `runs/signoff.csv`.
+  The project's own checks on the routed block (stage spread, floorplan
+  check, scan shift, SLVT share, steering fanout), `make reports`, `make eco`
+  and `make views` were not run on it.
 * Timing on the routed block (signoff's slack check): setup at SS misses by
   37.2 ps at 8 of 62,272 endpoints (74 ps in all), worst from a level-2 lane
   valid to the level-2 seam write data; hold misses at one endpoint, from
