@@ -66,3 +66,7 @@ export HOLD_SLACK_MARGIN = 10
 # the setup repairs after the tree and after global route work on the worst 5% of failing
 # endpoints (run t5); hold repair is not limited by it, and after global route took 47 minutes (r1)
 export TNS_END_PERCENT = 5
+
+# detailed route
+# slew, port skew, clock slew, far input buffers and hold, mended on the global route (route_pre.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl

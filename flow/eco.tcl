@@ -5,6 +5,7 @@
 # their neighbours' nets, and writes the global route as 6_0_eco_grt.odb of the eco variant.
 # eco_route.tcl routes it in detail and fills it.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] repairs.tcl]
 load_design 6_final.odb 6_final.sdc
 
 set ::clock_tree_built 1
@@ -26,13 +27,7 @@ foreach {corner extraction} {slow SS fast FF} {
   read_spef -corner $corner $spef
 }
 
-proc report_eco {label} {
-  foreach corner {slow fast} {
-    puts [format "eco %s: %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-  }
-}
-report_eco before
+repair_report before
 
 # what each cell was before the repair, to find what it changed
 set block [ord::get_db_block]
@@ -118,150 +113,21 @@ foreach name $slew_nets {
   buffer_tree $name $loads
   puts "eco: net $name, [llength $loads] loads, [expr {$::split - $first}] buffers"
 }
-report_eco "after slew buffers"
+repair_report "after slew buffers"
 
-# Port skew. A register on a port path must be clocked within 5% of the period (44.4 ps) of
-# the mean arrival. Those more than 40 ps late at SS leave their leaf net for the net that
-# feeds the leaf buffer, which takes out that buffer's delay (30 to 80 ps here).
-set rerouted {}
-set port_registers [dict create]
-foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-  if {$cell ne ""} {
-    dict set port_registers [get_full_name $cell] $cell
-  }
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-  if {$cell ne ""} {
-    dict set port_registers [get_full_name $cell] $cell
-  }
-}
-proc clock_pin {cell} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
-      return $pin
-    }
-  }
-  return ""
-}
-set arrivals [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin arrival_max_rise}]
-set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-dict for {name cell} $port_registers {
-  set clock [clock_pin $cell]
-  if {$clock eq ""} continue
-  set late [expr {[get_property $clock arrival_max_rise] - $mean}]
-  if {$late <= 40} continue
-  set iterm [sta::sta_to_db_pin $clock]
-  set leaf [$iterm getNet]
-  foreach pin [$leaf getITerms] {
-    if {[$pin isOutputSignal]} {
-      set parent [[[$pin getInst] findITerm A] getNet]
-    }
-  }
-  $iterm disconnect
-  $iterm connect $parent
-  lappend rerouted $leaf $parent
-  puts [format "eco: %s, %.1f ps after the mean clock arrival, moved from %s to %s" $name $late \
-    [$leaf getName] [$parent getName]]
-}
-report_eco "after port registers"
-dict for {name cell} $port_registers {
-  set clock [clock_pin $cell]
-  if {$clock eq ""} continue
-  set late [expr {[get_property $clock arrival_max_rise] - $mean}]
-  if {$late > 40} {
-    puts [format "eco: %s is still %.1f ps after the mean clock arrival" $name $late]
-  }
-}
-
-# Clock slew. Leaf buffers that stand far from their sinks (up to 60 um) give more than 60 ps
-# at TT. Each leaf net with a sink over 55 ps at SS gets its buffer moved to its sinks' centre.
-set moved {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 55} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[lsearch -exact $rerouted $net] >= 0} continue
-  set x 0
-  set y 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-      continue
-    }
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr sinks
-  }
-  $buffer setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
-  $buffer setPlacementStatus PLACED
-  lappend moved [$buffer getName]
-  lappend rerouted $net [[$buffer findITerm A] getNet]
-  puts "eco: clock buffer [$buffer getName] moved to the centre of its $sinks sinks"
-}
-report_eco "after clock buffers"
-
-# Input buffers. The placer leaves some input buffers by their loads, up to 90 um from the
-# pin, so that the board's driver takes the long wire (74 ps on s_axis_tvalid). Each input
-# whose worst setup slack at SS is under 20 ps gets its buffer moved beside its pin.
-set micron [$block getDbUnitsPerMicron]
-foreach port [get_ports -quiet [all_inputs]] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  if {$bterm eq "NULL"} continue
-  set net [$bterm getNet]
-  if {[llength [$net getITerms]] != 1} continue
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} continue
-  set path [lindex [find_timing_paths -from $port -path_delay max -scenes slow] 0]
-  if {$path eq "" || [get_property $path slack] >= 20} continue
-  set pin [$bterm getBBox]
-  set location [$buffer getLocation]
-  set distance [expr {abs([lindex $location 0] - [$pin xMin]) + abs([lindex $location 1] - [$pin yMin])}]
-  if {$distance < 20 * $micron} continue
-  # inside the core, beside the pin's edge
-  set core [$block getCoreArea]
-  set x [expr {min(max([$pin xMin], [$core xMin] + $micron), [$core xMax] - 3 * $micron)}]
-  set y [expr {min(max([$pin yMin], [$core yMin] + $micron), [$core yMax] - $micron)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend moved [$buffer getName]
-  lappend rerouted $net [[$buffer findITerm Y] getNet]
-  puts [format "eco: input buffer %s of %s moved %.1f um to its pin (setup slack %.1f ps)" \
-    [$buffer getName] [get_full_name $port] [expr {double($distance) / $micron}] [get_property $path slack]]
-}
-report_eco "after input buffers"
+repair_port_registers 40
+repair_report "after port registers"
+repair_clock_buffers 55
+repair_report "after clock buffers"
+repair_input_buffers 20
+repair_report "after input buffers"
 repair_timing -hold -hold_margin $margin -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-report_eco "after repair_timing"
-
-# The resizer stalls short of some endpoints (RSZ-0064): memory inputs, and scan inputs fed
-# straight from a port. A delay cell is put in front of each register or memory input that
-# still misses hold at the fast corner, up to four a pin, as long as its setup slack at the
-# slow corner stays above 100 ps.
-set mended 0
-for {set round 0} {$round < 4} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
-      -endpoint_path_count 1 -slack_max -1] {
-    set pin [get_property $path endpoint]
-    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
-    if {$setup < 100} continue
-    lappend pins [get_full_name $pin]
-  }
-  if {![llength $pins]} break
-  foreach name $pins {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    incr mended
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins [list $name] \
-      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  }
-  puts "eco: round $round put a delay cell before [llength $pins] register or memory inputs"
-}
-report_eco "after delay cells"
+repair_report "after repair_timing"
+repair_delay_cells -1 eco
+set rerouted $::repair_rerouted
+set moved $::repair_moved
+repair_report "after delay cells"
 
 # only new and resized cells move in legalisation
 set changed {}

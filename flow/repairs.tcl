@@ -1,0 +1,163 @@
+# Repairs that the stock flow does not make, shared by the stage before detailed routing
+# (route_pre.tcl) and the ECO on the routed block (eco.tcl). Each procedure prints what it
+# changes, appends the cells it moves to ::repair_moved and the nets whose wires must be made
+# again to ::repair_rerouted. Times are in ps, as in the SDC.
+set ::repair_moved {}
+set ::repair_rerouted {}
+
+proc repair_report {label} {
+  foreach corner {slow fast} {
+    puts [format "repair %s: %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+}
+
+proc repair_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Port skew. A register on a port path must be clocked within 5% of the period (44.4 ps) of
+# the mean arrival. Those more than `late_limit` ps late at SS leave their leaf net for the
+# net that feeds the leaf buffer, which takes out that buffer's delay (30 to 80 ps on r1).
+proc repair_port_registers {late_limit} {
+  set port_registers [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne ""} {
+      dict set port_registers [get_full_name $cell] $cell
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne ""} {
+      dict set port_registers [get_full_name $cell] $cell
+    }
+  }
+  set arrivals [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin arrival_max_rise}]
+  set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict for {name cell} $port_registers {
+    set clock [repair_clock_pin $cell]
+    if {$clock eq ""} continue
+    set late [expr {[get_property $clock arrival_max_rise] - $mean}]
+    if {$late <= $late_limit} continue
+    set iterm [sta::sta_to_db_pin $clock]
+    set leaf [$iterm getNet]
+    set parent ""
+    foreach pin [$leaf getITerms] {
+      if {[$pin isOutputSignal]} {
+        set parent [[[$pin getInst] findITerm A] getNet]
+      }
+    }
+    if {$parent eq "" || $parent eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $parent
+    lappend ::repair_rerouted $leaf $parent
+    puts [format "repair: %s, %.1f ps after the mean clock arrival, moved from %s to %s" $name $late \
+      [$leaf getName] [$parent getName]]
+  }
+  dict for {name cell} $port_registers {
+    set clock [repair_clock_pin $cell]
+    if {$clock eq ""} continue
+    set late [expr {[get_property $clock arrival_max_rise] - $mean}]
+    if {$late > $late_limit} {
+      puts [format "repair: %s is still %.1f ps after the mean clock arrival" $name $late]
+    }
+  }
+}
+
+# Clock slew. Leaf buffers that stand far from their sinks (up to 60 um on r1) give more than
+# 60 ps at TT. Each leaf net with a sink over `slew_limit` ps at SS gets its buffer moved to its
+# sinks' centre.
+proc repair_clock_buffers {slew_limit} {
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[lsearch -exact $::repair_rerouted $net] >= 0} continue
+    set x 0
+    set y 0
+    set sinks 0
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    $buffer setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    $buffer setPlacementStatus PLACED
+    lappend ::repair_moved [$buffer getName]
+    lappend ::repair_rerouted $net [[$buffer findITerm A] getNet]
+    puts "repair: clock buffer [$buffer getName] moved to the centre of its $sinks sinks"
+  }
+}
+
+# Input buffers. The placer leaves some input buffers by their loads, up to 90 um from the
+# pin, so that the board's driver takes the long wire (74 ps on s_axis_tvalid in r1). Each
+# input whose worst setup slack at SS is under `slack_limit` ps gets its buffer moved beside
+# its pin.
+proc repair_input_buffers {slack_limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach port [get_ports -quiet [all_inputs]] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL"} continue
+    set net [$bterm getNet]
+    if {[llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set path [lindex [find_timing_paths -from $port -path_delay max -scenes slow] 0]
+    if {$path eq "" || [get_property $path slack] >= $slack_limit} continue
+    set pin [$bterm getBBox]
+    set location [$buffer getLocation]
+    set distance [expr {abs([lindex $location 0] - [$pin xMin]) + abs([lindex $location 1] - [$pin yMin])}]
+    if {$distance < 20 * $micron} continue
+    # inside the core, beside the pin's edge
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin] + $micron), [$core xMax] - 3 * $micron)}]
+    set y [expr {min(max([$pin yMin], [$core yMin] + $micron), [$core yMax] - $micron)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::repair_moved [$buffer getName]
+    lappend ::repair_rerouted $net [[$buffer findITerm Y] getNet]
+    puts [format "repair: input buffer %s of %s moved %.1f um to its pin (setup slack %.1f ps)" \
+      [$buffer getName] [get_full_name $port] [expr {double($distance) / $micron}] [get_property $path slack]]
+  }
+}
+
+# The resizer stalls short of some endpoints (RSZ-0064): memory inputs, and scan inputs fed
+# straight from a port. A delay cell is put in front of each register or memory input whose
+# hold slack at the fast corner is under `hold_limit` ps, up to four a pin, as long as its
+# setup slack at the slow corner stays above 100 ps.
+proc repair_delay_cells {hold_limit prefix} {
+  set mended 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $hold_limit] {
+      set pin [get_property $path endpoint]
+      if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+      if {$setup < 100} continue
+      lappend pins [get_full_name $pin]
+    }
+    if {![llength $pins]} break
+    foreach name $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      incr mended
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins [list $name] \
+        -buffer_name ${prefix}_hold_$mended -net_name ${prefix}_hold_net_$mended
+    }
+    puts "repair: round $round put a delay cell before [llength $pins] register or memory inputs"
+  }
+}

@@ -1,0 +1,42 @@
+# Repairs between global and detailed routing (PRE_DETAIL_ROUTE_TCL), on the global route's
+# parasitics. Run r1 left to the sign-off what these mend: nets over the slew limit (scan_mode
+# runs to clock-gate test enables), port registers clocked late, leaf clock buffers far from
+# their sinks, an input buffer 91.5 um from its pin, and hold at scan inputs fed from a port.
+# Applied after routing (eco1), the same repairs could not be routed again in detail; here the
+# full detailed route follows. The result is saved as 5_1_grt_repair.odb before the router starts.
+source [file join [file dirname [info script]] repairs.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+# shift paths are repaired with the functional ones, as in the tree step
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+# delay cells for hold, which the platform's list bars with every weak cell
+unset_dont_use [get_lib_cells HB*]
+estimate_parasitics -global_routing
+repair_report "after global route"
+
+global_route -start_incremental
+# Slew and capacitance with margins for the detailed route's detours and the extraction: the
+# global route read under the limit on the nets that r1's sign-off found over it.
+repair_design -slew_margin 25 -cap_margin 20 -verbose
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_electrical.rpt
+repair_report "after repair_design"
+repair_port_registers 35
+repair_report "after port registers"
+repair_clock_buffers 50
+repair_report "after clock buffers"
+repair_input_buffers 20
+repair_report "after input buffers"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_delay_cells $::env(HOLD_SLACK_MARGIN) route
+repair_report "after repair_timing"
+detailed_placement
+check_placement
+# the incremental global route takes every net on a moved, new or reconnected pin
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_report "before detailed route"
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
