@@ -29,14 +29,28 @@ repair_clock_buffers 50
 repair_report "after clock buffers"
 repair_input_buffers 20
 repair_report "after input buffers"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_delay_cells $::env(HOLD_SLACK_MARGIN) route
-repair_report "after repair_timing"
 detailed_placement
-check_placement
 # the incremental global route takes every net on a moved, new or reconnected pin
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_moves.rpt
 estimate_parasitics -global_routing
-repair_report "before detailed route"
+repair_report "after the moves, on their global route"
+
+# Timing is repaired on the global route of the moved cells' nets: repaired on the placement's
+# estimate of them, scan-shift hold read 27 ps worse at FF once they were routed (first try of
+# r2). A second round takes what the first one's new cells and their routes change.
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_delay_cells $::env(HOLD_SLACK_MARGIN) route$round
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  repair_report "after repair round $round, on its global route"
+  if {[sta::worst_slack -corner fast -min] >= 0 && [sta::worst_slack -corner slow -min] >= 0
+      && [sta::worst_slack -corner slow -max] >= 0} {
+    break
+  }
+}
+check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
