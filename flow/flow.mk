@@ -106,13 +106,16 @@ eco-route:
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 
-# timing of the final database at SS and FF in each mode, with the sign-off's parasitics read per corner
+# timing of the final database at SS and FF in each mode, with the sign-off's parasitics, one
+# corner a session as the sign-off reads them
 REPORT_SPEF_DIR ?= $(BUILD)/signoff/dwt/parasitics
 reports:
 	for mode in func shift; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_reports.tcl RUN_LOG_NAME_STEM=6_final_reports_$$mode \
-	    REPORT_MODE=$$mode REPORT_DB=$(abspath $(or $(REPORT_DB),$(FLOW_RESULTS)/6_final.odb)) \
-	    REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR)) PROJECT_ROOT=$(CURDIR) || exit 1; \
+	  for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_reports.tcl RUN_LOG_NAME_STEM=6_final_reports_$${mode}_$$corner \
+	      CORNERS=$$corner REPORT_MODE=$$mode REPORT_DB=$(abspath $(or $(REPORT_DB),$(FLOW_RESULTS)/6_final.odb)) \
+	      REPORT_SPEF_DIR=$(abspath $(REPORT_SPEF_DIR)) PROJECT_ROOT=$(CURDIR) || exit 1; \
+	  done; \
 	done
 
 # the routed layout as a small PNG for the README (runs/layout.png): the routing view that the flow's

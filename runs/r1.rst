@@ -252,8 +252,21 @@ extractions, one session a mode:
 
 Setup agrees with the sign-off to the tenth of a picosecond. The hold miss
 is the same endpoint (``scan_in[1]`` to the LL1 FIFO), read about 6 ps worse
-than the sign-off's -16.0 and -12.4 ps; the cause of that difference was not
-looked into. ``make views`` then wrote the LEF, the netlist, the SDC, the
+than the sign-off's -16.0 and -12.4 ps. The cause: the script read the SDC
+before the extractions and with both corners loaded, and ``at_mean_arrival``
+in the SDC chooses the register nearest the mean clock arrival from what is
+loaded then, so the port budgets counted from another register than the
+sign-off's. With the extraction read first and one corner a session (commit
+after f8ec2cd), the same database reads:
+
+.. code-block:: text
+
+   final func slow: setup WNS -37.2 ps TNS -74.2 ps, hold WNS -16.0 ps TNS -16.0 ps
+   final func fast: setup WNS 186.8 ps TNS 0.0 ps, hold WNS -12.4 ps TNS -12.4 ps
+   final shift slow: setup WNS 4378.9 ps TNS 0.0 ps, hold WNS 28.8 ps TNS 0.0 ps
+   final shift fast: setup WNS 4681.5 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps
+
+which equals the sign-off's setup and hold slack. ``make views`` then wrote the LEF, the netlist, the SDC, the
 GDS, the SPEF and a Liberty model for each corner, each from a session of
 its own (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C). They are build
 results and were not checked further.

@@ -137,7 +137,7 @@ Verilog, KLayout and Python 3.
 | `make place` | synthesis, floorplan and placement, with the placed report |
 | `make signoff` | the block from the RTL to GDS, then the full `signoff` run and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, netlist, SDC, parasitics and a timing model a corner |
-| `make reports` | timing of the final database in both modes at SS and FF, with the sign-off's parasitics read per corner |
+| `make reports` | timing of the final database in both modes at SS and FF, one corner a session with the sign-off's extraction read before the constraints, as the sign-off reads them |
 | `make eco` | the ECO stage on the routed block as the flow variant `eco`: buffer trees for nets over the slew limit, late port registers and far leaf clock buffers moved, input buffers moved beside their pins, hold and setup repair with the sign-off's extractions (`flow/eco.tcl`), then `make eco-route` (`flow/eco_route.tcl`: detailed route, fill, final report and GDS, with `ECO_NO_ACCESS` naming cells whose pins the incremental router stops at); `signoff run signoff/dwt.toml -D variant=eco` judges it |
 | `make hold-profile` | hold misses of a database with a built tree, by endpoint kind, with the worst path of each |
 | `make picture` | the routed layout as a small PNG (`runs/layout.png`), scaled from the routing view that the flow's final report saves |
