@@ -20,7 +20,11 @@ repair_report "after global route"
 global_route -start_incremental
 # Slew and capacitance with margins for the detailed route's detours and the extraction: the
 # global route read under the limit on the nets that r1's sign-off found over it.
+# The resizer leaves a net alone that case analysis holds constant, so scan_mode is freed for
+# this repair: its net to the clock-gate test enables had read 475 ps at SS (first try of r2).
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 25 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_electrical.rpt
 repair_report "after repair_design"
 repair_port_registers 35
