@@ -22,3 +22,6 @@ r2-cts,a46a9c0 (RTL of 59960f0),clock tree with repair (constant flip-flops kept
 r2-grt,a46a9c0 (RTL of 59960f0),global route with repair,-23.6,,10.0,0,,,,1030 more hold cells; hold met within its 10 ps margin at global-route parasitics; setup miss left at the level-1 slot-pipe clock-gate enable; 1153400 um; detailed route stopped by hand to free memory for the ECO route
 eco1,5f4f5dc on r1's routed block,ECO repairs and incremental detailed route,-2.6,,5.0,,2864,,,flow timer with the sign-off's extractions after repair; route passes left 27863 then 2864 violations and the third stopped at a pin without an access point (DRT-1231); not judged by signoff
 r1-reports,1128557 (RTL of 59960f0),make reports and make views on the routed block,-37.2,-0.07,-19.0,,,,,flow STA with the sign-off's extractions: setup as signoff; hold at scan_in[1] about 6 ps worse than signoff's; shift mode met (hold 8.0 ps at FF); views written per corner
+r1-reports2,7dc6529 on r1's routed block,make reports one corner a session with the extraction read before the constraints,-37.2,-0.074,-12.4,,,,,flow STA now equals the sign-off's setup and hold (-16.0 ps SS; -12.4 ps FF) with the same extractions
+r2-pre1,9e00abc on r2's global route,repairs before detailed route (route_pre.tcl),0.0,,-27.2,,,,,stopped before detailed routing: timing repaired on the placement's estimate of the moved cells' nets read scan-shift hold -27.2 ps at FF once they were globally routed
+r2-pre2,f8ec2cd on r2's global route,repairs before detailed route with repair rounds on the new global route,0.0,,10.0,,,,,stopped 13 minutes into detailed routing: repair_design had left the scan_mode net to 25 clock-gate test enables at 475 ps of slew at SS (case analysis holds it constant)
