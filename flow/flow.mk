@@ -58,9 +58,11 @@ ci-flow:
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# SPREAD_SPEF: the sign-off's SS extraction of the routed block, read at the slow corner alone
 stage-spread:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_spread.tcl RUN_LOG_NAME_STEM=stage_spread \
-		SPREAD_DB=$(or $(SPREAD_DB),$(FLOW_RESULTS)/3_place.odb)
+		SPREAD_DB=$(or $(SPREAD_DB),$(FLOW_RESULTS)/3_place.odb) \
+		$(if $(SPREAD_SPEF),SPREAD_SPEF=$(abspath $(SPREAD_SPEF)) CORNERS=slow)
 
 floorplan-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
@@ -73,7 +75,8 @@ signoff-early:
 signoff: finish
 	status=0; \
 	signoff run signoff/dwt.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory stage-spread SPREAD_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory stage-spread SPREAD_DB=$(FLOW_RESULTS)/6_final.odb \
+		SPREAD_SPEF=$(BUILD)/signoff/dwt/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 include $(dir $(lastword $(MAKEFILE_LIST)))dft.mk

@@ -1,12 +1,25 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SPREAD_DB)
-read_sdc [file join [file dirname [info script]] .. constraints dwt_func.sdc]
 source $::env(LAYER_PARASITICS_FILE)
+# On the routed block (SPREAD_SPEF, with CORNERS=slow) the figure is the sign-off's: its SS
+# extraction read before the constraints, so that the port budgets count from the built tree
+# as the sign-off's do, and propagated clocks. On a placed database, placement parasitics and
+# ideal clocks.
 if {[env_var_exists_and_non_empty SPREAD_SPEF]} {
+  if {![file exists $::env(SPREAD_SPEF)]} {
+    puts "stage spread: FAIL, no parasitics at $::env(SPREAD_SPEF)"
+    exit 1
+  }
   read_spef $::env(SPREAD_SPEF)
-} elseif {[[lindex [[ord::get_db_block] getInsts] 0] isPlaced]} {
-  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname [info script]] .. constraints dwt_func.sdc]
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc [file join [file dirname [info script]] .. constraints dwt_func.sdc]
+  if {[[lindex [[ord::get_db_block] getInsts] 0] isPlaced]} {
+    estimate_parasitics -placement
+  }
 }
 
 # worst setup slack of each level-1 stage, by the p<NN>_ prefix of its registers
