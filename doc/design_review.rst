@@ -267,8 +267,20 @@ These were found while testing and are not covered yet.
 * The placer leaves some input buffers by their loads, up to 91.5 um from
   their pins, so that the board's driver takes the long wire. On r1 this put
   74 ps on ``s_axis_tvalid``, whose path ends at a level-1 clock-gate
-  enable and misses setup. The ECO stage moves such buffers beside their
+  enable and misses setup. The stage before detailed routing
+  (``flow/route_pre.tcl``) and the ECO stage move such buffers beside their
   pins; the flow's placement does not.
+* The resizer leaves alone a net that case analysis holds constant. The
+  functional constraints hold ``scan_mode`` at 0, so its net to 25
+  clock-gate test enables kept one BUFx12 at the south edge through
+  placement and both repairs, and read 475 ps of slew at SS on run r2's
+  global route against the 320 ps limit. The stage before detailed routing
+  frees ``scan_mode`` for its ``repair_design``; the placement and tree
+  steps still do not.
+* The level-1 stage-slack spread is 199.0 ps on run r1's routed block with
+  the sign-off's SS extraction and propagated clocks, against 120 ps. The
+  figure of 134.8 ps given before for the same block came from placement
+  parasitics and ideal clocks.
 * The memories' clocks come from the register tree's root level through one
   buffer each and a wire of up to about 150 um, and still arrive after the
   gated registers that write them (run r1). The resizer then stalls about
