@@ -1,3 +1,49 @@
+# The tree builder can leave a clock gate's clock pin unconnected: on run r2 the level-2
+# vertical gate 7 lost its clock in this step, its 109 registers went untimed, and the
+# sign-off's structure, crossings and gatesim failed on the routed block. Such a gate goes on
+# the net of the nearest gate that took the same clock before the tree; any other unconnected
+# clock pin stops the step.
+proc reconnect_clock_pins {} {
+  set block [ord::get_db_block]
+  set unclocked {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] ne "NULL"} continue
+    set name [$inst getName]
+    if {![dict exists $::gate_clocks $name]} {
+      lappend unclocked "$name ([[$inst getMaster] getName])"
+      continue
+    }
+    set root [dict get $::gate_clocks $name]
+    lassign [$inst getLocation] x y
+    set best "NULL"
+    set best_distance 1e30
+    dict for {other other_root} $::gate_clocks {
+      if {$other_root ne $root || $other eq $name} continue
+      set gate [$block findInst $other]
+      set net [[$gate findITerm CLK] getNet]
+      if {$net eq "NULL"} continue
+      lassign [$gate getLocation] gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best eq "NULL"} {
+      lappend unclocked "$name ([[$inst getMaster] getName])"
+      continue
+    }
+    $pin connect $best
+    puts [format "clock: %s had no clock after the tree; put on %s, whose nearest gate is %.1f um away" \
+      $name [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+  if {[llength $unclocked]} {
+    error "clock: the tree left [llength $unclocked] clock pins unconnected: [join $unclocked {, }]"
+  }
+}
+reconnect_clock_pins
+
 # memories onto their own clock's register tree, near their nearest ungated leaf or, with
 # MEMORY_CLOCK_LEVELS, that many levels towards the root
 set block [ord::get_db_block]

@@ -31,3 +31,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "clock: [llength $::memory_clocks] memory clock pins held back from the tree"
+
+# The clock net that each clock gate takes before the tree is built, so that flow/clock.tcl can
+# find a gate that the tree builder leaves without a clock (seen once, run r2).
+set ::gate_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict set ::gate_clocks [$inst getName] [$net getName]
+  }
+}

@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage eco-route reports picture
+.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage eco-clock eco-route reports picture
 
 synth:
 	$(ORFS) synth
@@ -97,9 +97,15 @@ eco:
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(ECO_SOURCE)/5_route.sdc $(ECO_SOURCE)/clock_period.txt $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory eco-stage FLOW_VARIANT=eco ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 
+ECO_SCRIPT ?= flow/eco.tcl
 eco-stage:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_$(basename $(notdir $(ECO_SCRIPT)))
 	$(MAKE) --no-print-directory eco-route FLOW_VARIANT=eco
+
+# the same ECO variant for clock gates that the tree builder left without a clock (flow/eco_clock.tcl):
+# only their clock nets are routed again
+eco-clock:
+	$(MAKE) --no-print-directory eco ECO_SCRIPT=flow/eco_clock.tcl
 
 # detailed route of the ECO from its global route (ECO_NO_ACCESS: cells whose pins the router
 # stopped at with DRT-1231), then the flow's final report and GDS
