@@ -277,10 +277,25 @@ These were found while testing and are not covered yet.
   global route against the 320 ps limit. The stage before detailed routing
   frees ``scan_mode`` for its ``repair_design``; the placement and tree
   steps still do not.
+* The clock-tree step can leave a clock gate's clock pin unconnected without
+  an error: on run r2 one level-2 gate lost its clock there, and 109
+  registers went unclocked through routing and into the sign-off. The tree
+  step now mends such a gate and stops on any other unconnected clock pin;
+  no run from the tree on has used it yet.
+* Moving a late port register onto the net above its leaf buffer puts its
+  clock pin on a trunk net. On run r2's routed block the worst of the 13
+  moved registers was 62.0 ps late and saw 196.6 ps of clock slew at TT.
+  The stage before detailed routing still makes this move.
+* The router's incremental mode costs about a full detailed route on this
+  block (eco1 on r1; the clock-gate ECO on r2), so ECOs on the routed block
+  are not a cheap way to close here.
 * The level-1 stage-slack spread is 199.0 ps on run r1's routed block with
   the sign-off's SS extraction and propagated clocks, against 120 ps. The
   figure of 134.8 ps given before for the same block came from placement
-  parasitics and ideal clocks.
+  parasitics and ideal clocks. Run r2 reads 226.5 ps. The low stages' worst
+  paths start at the sequencer's and slot pipe's select registers, behind
+  other clock gates, so R9's cut of the lifting stages alone will not meet
+  the limit.
 * The memories' clocks come from the register tree's root level through one
   buffer each and a wire of up to about 150 um, and still arrive after the
   gated registers that write them (run r1). The resizer then stalls about

@@ -8,14 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] repairs.tcl]
 load_design 6_final.odb 6_final.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-# shift paths are repaired with the functional ones, as in the tree step
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-# delay cells for hold, which the platform's list bars with every weak cell
-unset_dont_use [get_lib_cells HB*]
+repair_constraints
 
 # the sign-off names its extractions by corner: SS for the flow's slow corner, FF for the fast one
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]

@@ -5,6 +5,18 @@
 set ::repair_moved {}
 set ::repair_rerouted {}
 
+# The functional constraints of a built tree, with scan_en free so that shift paths are repaired
+# with the functional ones, as in the tree step, and the hold delay cells, which the platform's
+# list bars with every weak cell.
+proc repair_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells HB*]
+}
+
 proc repair_report {label} {
   foreach corner {slow fast} {
     puts [format "repair %s: %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \

@@ -6,14 +6,7 @@
 # full detailed route follows. The result is saved as 5_1_grt_repair.odb before the router starts.
 source [file join [file dirname [info script]] repairs.tcl]
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-# shift paths are repaired with the functional ones, as in the tree step
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-# delay cells for hold, which the platform's list bars with every weak cell
-unset_dont_use [get_lib_cells HB*]
+repair_constraints
 estimate_parasitics -global_routing
 repair_report "after global route"
 

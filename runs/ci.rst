@@ -37,6 +37,17 @@ with an empty HOME.
        empty HOME, bare environment) on the outline computed again:
        utilisation 54.3% after placement, 31,228 scan flops in nine chains
      - 49 min
+   * - a30437b
+     - through ``.ci/run`` (``CI_THREADS=3``, fresh clone, bare environment):
+       lint, the vector check, the reset simulation and lock, design, bench,
+       coverage and mutants passed; stopped in the placement repair to leave
+       memory to r2's detailed route, so the flow, early sign-off and
+       floorplan check did not finish
+     - stopped
+   * - b1bf037
+     - as a30437b: the same steps passed, then stopped in the placement
+       repair to leave the cores to r2's clock-gate ECO
+     - stopped
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers

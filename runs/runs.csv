@@ -25,3 +25,6 @@ r1-reports,1128557 (RTL of 59960f0),make reports and make views on the routed bl
 r1-reports2,7dc6529 on r1's routed block,make reports one corner a session with the extraction read before the constraints,-37.2,-0.074,-12.4,,,,,flow STA now equals the sign-off's setup and hold (-16.0 ps SS; -12.4 ps FF) with the same extractions
 r2-pre1,9e00abc on r2's global route,repairs before detailed route (route_pre.tcl),0.0,,-27.2,,,,,stopped before detailed routing: timing repaired on the placement's estimate of the moved cells' nets read scan-shift hold -27.2 ps at FF once they were globally routed
 r2-pre2,f8ec2cd on r2's global route,repairs before detailed route with repair rounds on the new global route,0.0,,10.0,,,,,stopped 13 minutes into detailed routing: repair_design had left the scan_mode net to 25 clock-gate test enables at 475 ps of slew at SS (case analysis holds it constant)
+r2-route,12ec629 from r2's global route (RTL of 59960f0),repairs before detailed route and detailed route,0.0,,10.0,,0,,,route_pre.tcl on the global route (flow timer); detailed route 3 h 23 min at 12 threads with 48.9 GB peak; 875678 um; no violations after the seventh pass
+r2-signoff,12ec629 on r2's routed block,full signoff run,-12.5,-0.045,-2.3,,0,,,SIGNOFF FAIL: electrical clean (only a stale pending row); one clock gate left unclocked by the tree step fails structure crossings equiv gatesim constrained rtl; port registers moved onto a trunk net fail clocks (62.0 ps late; 196.6 ps slew at TT)
+eco-clock,813030e on r2's routed block,ECO putting the unclocked gate on its neighbour's clock net,,,,,,,,stopped: the incremental detailed route went through the whole block like a full route (10% after 3.7 min; 18.5 GB)

@@ -3,18 +3,17 @@ dwt,bench_l1_latency,28
 dwt,bench_l1_latency_max,36
 dwt,bench_lanes,4
 dwt,bench_tile256_cycles,16888
-dwt,cell_area_um2,24896
-dwt,core_area_um2,57807.9
-dwt,die_area_um2,58857.8
-dwt,excepted_endpoints,2104
+dwt,cell_area_um2,25167
+dwt,core_area_um2,58699.7
+dwt,die_area_um2,59757.6
+dwt,excepted_endpoints,2140
 dwt,exceptions,20
-dwt,hold_slack_ns,-0.015987
+dwt,hold_slack_ns,-0.002343
 dwt,l1_latency_spread,0
 dwt,max_delays_ns,10.888
 dwt,period_ns,0.888
-dwt,power_mw,124.968
-dwt,setup_slack_ns,-0.03716
-dwt,synth_cells,134797
+dwt,setup_slack_ns,-0.012474
+dwt,synth_cells,138552
 dwt,tile256_lane_cycles,67552
-dwt,timed_endpoints,124974
-dwt,wire_length_um,852985
+dwt,timed_endpoints,126946
+dwt,wire_length_um,875679

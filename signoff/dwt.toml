@@ -41,11 +41,6 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word-aligned, and both writable fields (CTRL bit 0, ERRORS bits 1:0) sit in byte 0, so the address's byte bits, the upper strobes and the upper write data are not read (interface specification, section Registers)"
 
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
-reason = "every readable register, the ID and PARAMS constants among them, holds 0 in these bits, so synthesis ties the read data low there"
-
 # Crossings, as the specification gives them (section Clock-domain crossings).
 [[crossing]]
 scheme = "reset"
