@@ -48,6 +48,10 @@ with an empty HOME.
      - as a30437b: the same steps passed, then stopped in the placement
        repair to leave the cores to r2's clock-gate ECO
      - stopped
+   * - 64dea8a
+     - every step passed through ``.ci/run`` (``CI_THREADS=12``, fresh
+       clone, bare environment); the floorplan check passed
+     - 39 min
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers

@@ -31,8 +31,8 @@ GDS with no router violation (runs/r2.rst). Its full `signoff` run ended
 `SIGNOFF FAIL dwt (not signed off): 16 passed; failed: gatesim, equiv,
 structure, crossings, power, ir, electrical, constrained; open: rtl, slack,
 clocks, goals` (figures in `runs/signoff.csv`); electrical fails only on a
-stale pending row, since removed. One defect explains eight of them: the clock-tree step left one clock gate's
-clock pin unconnected, so 109 level-2 registers take no clock. The tree step
+stale pending row, since removed. One defect explains eight of them: the
+clock-tree step left one clock gate's clock pin unconnected, so 109 level-2 registers take no clock. The tree step
 now mends and checks this (`flow/clock.tcl`). `make eco-clock` puts the gate
 on its neighbour's clock net in r2's routed block, but its detailed route
 went through the whole block like a full route (10% after 4 minutes,
@@ -48,11 +48,8 @@ Closed:
 * `signoff` passes lock, design, bench, coverage (100% of lines, 99.5% of
   branches) and mutants (30 of 30, and 18 of 20 in control logic), and CI
   runs them with the flow through placement, the early sign-off and the
-  floorplan check. CI passed through `.ci/run` at a46a9c0 (49 minutes at 3
-  threads, runs/ci.rst). At a30437b and b1bf037 lint, the vector check, the
-  reset simulation and the function checks passed again, and both runs were
-  stopped in placement to leave memory and cores to r2; later commits change
-  the flow after placement, scripts, records and documents.
+  floorplan check. CI passed through `.ci/run` at 64dea8a (39 minutes at 12
+  threads, runs/ci.rst); later commits change the README and records only.
 * On r2's routed block `signoff` passes size, placement, grid, macros, lvs,
   drc, parasitics, corners, exceptions and sdc, and electrical's items: no
   pin over the slew or capacitance limit (r1 had 87).
@@ -88,15 +85,14 @@ Open:
 * The level-1 stage-slack spread is 226.5 ps on r2's routed block and
   199.0 ps on r1's, with the sign-off's extraction and propagated clocks,
   against 120 ps (the 134.8 ps given before for r1 came from placement
-  parasitics and ideal clocks). The worst
-  low stages end paths from the sequencer's and slot pipe's selects, behind
+  parasitics and ideal clocks). The worst low stages end paths from the sequencer's and slot pipe's selects, behind
   other clock gates; R9's cut of the lifting stages alone will not meet it.
 * Setup after placement is -57.0 ps (runs t5, r1) against about -44 ps.
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
-* The block has 138,560 cells after synthesis against the plan's 48,000
-  placed instances.
+* The block has 138,552 cells after synthesis (r2) against the plan's
+  48,000 placed instances.
 
 `signoff/pending` lists every open item with its figure and cause.
 
