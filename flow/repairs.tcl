@@ -36,6 +36,8 @@ proc repair_clock_pin {cell} {
 # Port skew. A register on a port path must be clocked within 5% of the period (44.4 ps) of
 # the mean arrival. Those more than `late_limit` ps late at SS leave their leaf net for the
 # net that feeds the leaf buffer, which takes out that buffer's delay (30 to 80 ps on r1).
+# On r2's routed block this left the moved registers on a long trunk net, up to 62.0 ps late
+# with 196.6 ps of clock slew at TT: the move is judged only on the flow's estimates.
 proc repair_port_registers {late_limit} {
   set port_registers [dict create]
   foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {

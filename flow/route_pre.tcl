@@ -14,12 +14,15 @@ global_route -start_incremental
 # Slew and capacitance with margins for the detailed route's detours and the extraction: the
 # global route read under the limit on the nets that r1's sign-off found over it.
 # The resizer leaves a net alone that case analysis holds constant, so scan_mode is freed for
-# this repair: its net to the clock-gate test enables had read 475 ps at SS (first try of r2).
+# this repair: its net to the clock-gate test enables had read 475 ps at SS (second try of r2).
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 25 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_electrical.rpt
 repair_report "after repair_design"
+# Known miss: on r2's routed block the registers this moved sat on a long trunk net, up to
+# 62.0 ps late with 196.6 ps of clock slew at TT (signoff clocks); a leaf buffer of their own
+# is the change that follows (signoff/pending, dwt:clocks).
 repair_port_registers 35
 repair_report "after port registers"
 repair_clock_buffers 50

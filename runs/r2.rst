@@ -183,4 +183,5 @@ against 54%, routing layers, pins, macros, and 31,228 of 31,228 scan flops
 in nine chains. The stage-spread step of that checkout (12ec629) still used
 placement parasitics and ideal clocks and read 164.3 ps; the figure above
 (226.5 ps) is the later script's, with the sign-off's extraction. The SLVT
-share, steering fanout and scan shift checks were not run on r2.
+share, steering fanout and scan shift checks, make reports and make views
+were not run on r2.

@@ -28,3 +28,4 @@ r2-pre2,f8ec2cd on r2's global route,repairs before detailed route with repair r
 r2-route,12ec629 from r2's global route (RTL of 59960f0),repairs before detailed route and detailed route,0.0,,10.0,,0,,,route_pre.tcl on the global route (flow timer); detailed route 3 h 23 min at 12 threads with 48.9 GB peak; 875678 um; no violations after the seventh pass
 r2-signoff,12ec629 on r2's routed block,full signoff run,-12.5,-0.045,-2.3,,0,,,SIGNOFF FAIL: electrical clean (only a stale pending row); one clock gate left unclocked by the tree step fails structure crossings equiv gatesim constrained rtl; port registers moved onto a trunk net fail clocks (62.0 ps late; 196.6 ps slew at TT)
 eco-clock,813030e on r2's routed block,ECO putting the unclocked gate on its neighbour's clock net,,,,,,,,stopped: the incremental detailed route went through the whole block like a full route (10% after 3.7 min; 18.5 GB)
+r2-checks,12ec629 and 80ddc50's stage-spread script on r2's routed block,project checks on the routed block,,,,,,,,floorplan check PASS (53.9%; 31228 scan flops in nine chains); stage spread 226.5 ps with the sign-off's SS extraction and propagated clocks (FAIL; 164.3 ps by the older script's placement parasitics); SLVT share steering fanout scan shift reports and views not run
