@@ -49,7 +49,7 @@ Closed:
   branches) and mutants (30 of 30, and 18 of 20 in control logic), and CI
   runs them with the flow through placement, the early sign-off and the
   floorplan check. CI passed through `.ci/run` at 64dea8a (39 minutes at 12
-  threads, runs/ci.rst); later commits change the README and records only.
+  threads, runs/ci.rst); later commits change the README, records, pending rows and flow comments only.
 * On r2's routed block `signoff` passes size, placement, grid, macros, lvs,
   drc, parasitics, corners, exceptions and sdc, and electrical's items: no
   pin over the slew or capacitance limit (r1 had 87).
