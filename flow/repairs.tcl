@@ -4,6 +4,7 @@
 # again to ::repair_rerouted. Times are in ps, as in the SDC.
 set ::repair_moved {}
 set ::repair_rerouted {}
+set ::repair_port_registers [dict create]
 
 # The functional constraints of a built tree, with scan_en free so that shift paths are repaired
 # with the functional ones, as in the tree step, and the hold delay cells, which the platform's
@@ -34,52 +35,121 @@ proc repair_clock_pin {cell} {
 }
 
 # Port skew. A register on a port path must be clocked within 5% of the period (44.4 ps) of
-# the mean arrival. Those more than `late_limit` ps late at SS leave their leaf net for the
-# net that feeds the leaf buffer, which takes out that buffer's delay (30 to 80 ps on r1).
-# On r2's routed block this left the moved registers on a long trunk net, up to 62.0 ps late
-# with 196.6 ps of clock slew at TT: the move is judged only on the flow's estimates.
-proc repair_port_registers {late_limit} {
+# the mean arrival. Those more than `late_limit` ps late at SS are clocked from higher up the
+# tree: from their leaf buffer up through the tree's buffers (never past a clock gate), the
+# tap is the first buffer input whose arrival leaves `new_delay` ps for a new buffer and its
+# wire before the mean plus a margin of 15 ps. The late registers of one leaf net get one new
+# buffer (the tree's buffer cell) at their centre, fed from the tap net. Tried on r2's global
+# route before this form: moving each register's clock pin one net up (run r2) left them at
+# the end of a long trunk wire once routed (62.0 ps late, 196.6 ps of clock slew at TT); a
+# buffer each beside its old leaf buffer loaded that net with 13 inputs (121 to 135 ps of slew
+# there, 74.6 ps late); one buffer for all the registers of a tap, beside the tap's buffer,
+# drove 14 registers far apart (166 ps of slew at them).
+proc repair_port_registers {late_limit {new_delay 35}} {
+  set clocked [dict create]
+  foreach cell [all_registers -edge_triggered -clock clk -cells] {
+    dict set clocked [get_full_name $cell] 1
+  }
   set port_registers [dict create]
-  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {$cell ne ""} {
-      dict set port_registers [get_full_name $cell] $cell
+  # each search's path ends are read before the next search, which frees them
+  foreach {search point} {-from endpoint -to startpoint} {
+    set ports [expr {$search eq "-from" ? [all_inputs] : [all_outputs]}]
+    foreach path [find_timing_paths $search $ports -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+      set cell [get_cells -quiet -of_objects [get_property $path $point]]
+      if {$cell ne "" && [dict exists $clocked [get_full_name $cell]]} {
+        dict set port_registers [get_full_name $cell] $cell
+      }
     }
   }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {$cell ne ""} {
-      dict set port_registers [get_full_name $cell] $cell
-    }
-  }
-  set arrivals [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin arrival_max_rise}]
-  set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set ::repair_port_registers $port_registers
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set mean [repair_mean_arrival]
+  set taps [dict create]
   dict for {name cell} $port_registers {
     set clock [repair_clock_pin $cell]
     if {$clock eq ""} continue
     set late [expr {[get_property $clock arrival_max_rise] - $mean}]
     if {$late <= $late_limit} continue
     set iterm [sta::sta_to_db_pin $clock]
-    set leaf [$iterm getNet]
-    set parent ""
-    foreach pin [$leaf getITerms] {
-      if {[$pin isOutputSignal]} {
-        set parent [[[$pin getInst] findITerm A] getNet]
+    set net [$iterm getNet]
+    set tap ""
+    for {set level 0} {$level < 8 && $tap eq ""} {incr level} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
       }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set input [$driver findITerm A]
+      set arrival [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]
+      if {$arrival + $new_delay <= $mean + 15} {
+        set tap [list [$input getNet] $driver]
+      }
+      set net [$input getNet]
     }
-    if {$parent eq "" || $parent eq "NULL"} continue
-    $iterm disconnect
-    $iterm connect $parent
-    lappend ::repair_rerouted $leaf $parent
-    puts [format "repair: %s, %.1f ps after the mean clock arrival, moved from %s to %s" $name $late \
-      [$leaf getName] [$parent getName]]
+    if {$tap eq ""} {
+      puts [format "repair: %s, %.1f ps after the mean clock arrival, has no tap in the tree" $name $late]
+      continue
+    }
+    set key "[[lindex $tap 0] getName] [[$iterm getNet] getName]"
+    if {![dict exists $taps $key]} {
+      dict set taps $key [list $tap {}]
+    }
+    dict set taps $key [list $tap [concat [lindex [dict get $taps $key] 1] [list [list $name $iterm $late]]]]
   }
-  dict for {name cell} $port_registers {
+  set count 0
+  dict for {key entry} $taps {
+    lassign [lindex $entry 0] tap_net tap_buffer
+    incr count
+    while {[$block findInst "port_clock_buf_$count"] ne "NULL"} {
+      incr count
+    }
+    set buffer [odb::dbInst_create $block $master "port_clock_buf_$count"]
+    set net [odb::dbNet_create $block "port_clock_net_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach register [lindex $entry 1] {
+      set box [[[lindex $register 1] getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sinks [llength [lindex $entry 1]]
+    $buffer setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    $buffer setPlacementStatus PLACED
+    lappend ::repair_moved [$buffer getName]
+    lappend ::repair_rerouted $tap_net $net
+    foreach register [lindex $entry 1] {
+      lassign $register name iterm late
+      lappend ::repair_rerouted [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "repair: %s, %.1f ps after the mean clock arrival, clocked by %s from %s" \
+        $name $late [$buffer getName] [$tap_net getName]]
+    }
+  }
+}
+
+# The mean clock arrival at SS over the registers of clk.
+proc repair_mean_arrival {} {
+  set arrivals [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin arrival_max_rise}]
+  return [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The port registers that are still more than `late_limit` ps from the mean arrival at SS, on
+# the parasitics loaded now (after the moves' global route, in route_pre.tcl).
+proc repair_port_report {late_limit} {
+  set mean [repair_mean_arrival]
+  dict for {name cell} $::repair_port_registers {
     set clock [repair_clock_pin $cell]
     if {$clock eq ""} continue
     set late [expr {[get_property $clock arrival_max_rise] - $mean}]
-    if {$late > $late_limit} {
-      puts [format "repair: %s is still %.1f ps after the mean clock arrival" $name $late]
+    if {abs($late) > $late_limit} {
+      puts [format "repair: port register %s is %.1f ps from the mean clock arrival" $name $late]
     }
   }
 }

@@ -20,9 +20,7 @@ repair_design -slew_margin 25 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_electrical.rpt
 repair_report "after repair_design"
-# Known miss: on r2's routed block the registers this moved sat on a long trunk net, up to
-# 62.0 ps late with 196.6 ps of clock slew at TT (signoff clocks); a leaf buffer of their own
-# is the change that follows (signoff/pending, dwt:clocks).
+# late port registers clocked from higher up the tree, a new leaf buffer for each leaf net
 repair_port_registers 35
 repair_report "after port registers"
 repair_clock_buffers 50
@@ -34,14 +32,28 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_moves.rpt
 estimate_parasitics -global_routing
 repair_report "after the moves, on their global route"
+# A second pass takes the port registers that the first one's buffers made late by loading
+# their tap net (on r2's global route: five column_bank copies and one restore_select copy
+# went from under 35 to 47 to 49 ps; after this pass every port register lay within 33 ps).
+global_route -start_incremental
+repair_port_registers 35
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_ports.rpt
+estimate_parasitics -global_routing
+repair_report "after the second port-register pass, on its global route"
+repair_port_report 35
 
 # Timing is repaired on the global route of the moved cells' nets: repaired on the placement's
 # estimate of them, scan-shift hold read 27 ps worse at FF once they were routed (first try of
 # r2). A second round takes what the first one's new cells and their routes change.
+# Setup is repaired to a margin of 15 ps: r2's sign-off read the LL1 FIFO's fourth_index
+# endpoints 12.5 ps worse than this stage's 0.0 ps on them, and only 34 endpoints lay under
+# 15 ps on r2's repaired global route. Hold keeps the flow's margin: 4,968 endpoints lay under
+# 15 ps at FF there, and r2's one hold miss at sign-off was 2.3 ps.
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
   repair_delay_cells $::env(HOLD_SLACK_MARGIN) route$round
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
