@@ -32,15 +32,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_moves.rpt
 estimate_parasitics -global_routing
 repair_report "after the moves, on their global route"
-# A second pass takes the port registers that the first one's buffers made late by loading
-# their tap net (on r2's global route: five column_bank copies and one restore_select copy
-# went from under 35 to 47 to 49 ps; after this pass every port register lay within 33 ps).
-global_route -start_incremental
-repair_port_registers 35
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_ports.rpt
-estimate_parasitics -global_routing
-repair_report "after the second port-register pass, on its global route"
 repair_port_report 35
 
 # Timing is repaired on the global route of the moved cells' nets: repaired on the placement's
@@ -55,10 +46,19 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
   repair_delay_cells $::env(HOLD_SLACK_MARGIN) route$round
+  # A second port-register pass takes those that the first one's buffers made late by loading
+  # their tap net (on r2's global route: five column_bank copies and one restore_select copy
+  # went from under 35 to 47 to 49 ps; after a second pass every port register lay within
+  # 33 ps). It comes after the round's timing repairs: edited between the moves' estimate and
+  # the first repair_timing, the block stopped that repair with EST-0104 (first try of r3).
+  if {$round == 1} {
+    repair_port_registers 35
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
   estimate_parasitics -global_routing
   repair_report "after repair round $round, on its global route"
+  repair_port_report 35
   if {[sta::worst_slack -corner fast -min] >= 0 && [sta::worst_slack -corner slow -min] >= 0
       && [sta::worst_slack -corner slow -max] >= 0} {
     break
