@@ -280,12 +280,26 @@ These were found while testing and are not covered yet.
 * The clock-tree step can leave a clock gate's clock pin unconnected without
   an error: on run r2 one level-2 gate lost its clock there, and 109
   registers went unclocked through routing and into the sign-off. The tree
-  step now mends such a gate and stops on any other unconnected clock pin;
-  no run from the tree on has used it yet.
+  step now mends such a gate and stops on any other unconnected clock pin.
+  The tree builder dropped the same pin again in run r3, whose tree step
+  mended it.
 * Moving a late port register onto the net above its leaf buffer puts its
   clock pin on a trunk net. On run r2's routed block the worst of the 13
   moved registers was 62.0 ps late and saw 196.6 ps of clock slew at TT.
-  The stage before detailed routing still makes this move.
+  The stage before detailed routing now gives the late registers of each
+  leaf net a buffer of their own, fed from higher up the tree, and every
+  port register of run r3 lies within 44.4 ps of the mean arrival.
+* The tree builder can put a register on a trunk net beside leaf buffers.
+  On run r3 one level-1 register on a slot-pipe gate's trunk saw 78.4 ps of
+  clock slew at TT against 60 ps; moving the trunk's buffer to its sinks'
+  centre did not mend it.
+* The global route reads the level-2 column-write to seam paths about 12 ps
+  better at FF than the extraction: with 10 ps of hold margin there, r2
+  missed hold by 2.3 ps and r3 by 1.7 ps on two such paths.
+* The sign-off's equivalence checks find no partner for some register
+  copies that the clone step makes: 37 level-2 lane copies against the
+  synthesised netlist and 1,149 against the RTL on run r3, which leaves 627
+  and 13,073 registers downstream unproved. The cause is not known.
 * The router's incremental mode costs about a full detailed route on this
   block (eco1 on r1; the clock-gate ECO on r2), so ECOs on the routed block
   are not a cheap way to close here.

@@ -12,4 +12,6 @@ cloning trial. ``signoff.csv`` holds the figures that ``signoff run --record`` w
 for the full run on r2's routed block (``r2.rst``); r1's main figures are in ``r1.rst``. ``rtl-check.rst`` records the cause of
 the rtl failure and its fix in synthesis, ``eco1.rst`` the ECO stage on
 r1's block, and ``r2.rst`` run r2 with the repairs before detailed routing,
-its sign-off and the ECO for its unclocked clock gate.
+its sign-off and the ECO for its unclocked clock gate. ``p1.rst`` records
+the level-1 select change tried at placement on branch ``issue2-stages``,
+not merged, and ``r3.rst`` run r3 from the tree step.

@@ -52,6 +52,12 @@ with an empty HOME.
      - every step passed through ``.ci/run`` (``CI_THREADS=12``, fresh
        clone, bare environment); the floorplan check passed
      - 39 min
+   * - 3462b0e
+     - every step passed through ``.ci/run`` (``CI_THREADS=12``, fresh
+       clone, bare environment), beside r3's global route and the stage
+       before its detailed route; the floorplan check passed with 31,228
+       scan flops in nine chains
+     - 40 min
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers

@@ -29,3 +29,6 @@ r2-route,12ec629 from r2's global route (RTL of 59960f0),repairs before detailed
 r2-signoff,12ec629 on r2's routed block,full signoff run,-12.5,-0.045,-2.3,,0,,,SIGNOFF FAIL: electrical clean (only a stale pending row); one clock gate left unclocked by the tree step fails structure crossings equiv gatesim constrained rtl; port registers moved onto a trunk net fail clocks (62.0 ps late; 196.6 ps slew at TT)
 eco-clock,813030e on r2's routed block,ECO putting the unclocked gate on its neighbour's clock net,,,,,,,,stopped: the incremental detailed route went through the whole block like a full route (10% after 3.7 min; 18.5 GB)
 r2-checks,12ec629 and 80ddc50's stage-spread script on r2's routed block,project checks on the routed block,,,,,,,,floorplan check PASS (53.9%; 31228 scan flops in nine chains); stage spread 226.5 ps with the sign-off's SS extraction and propagated clocks (FAIL; 164.3 ps by the older script's placement parasitics); SLVT share steering fanout scan shift reports and views not run
+p1-try,1cc1f0d (level-1 selects),placement with a D gate for each steering copy,-135.4,-9.5,,,,,,branch issue2-stages; stage spread 163.0 ps; the same global placement resized with the committed clone step read -87.1 ps and -3.2 ns; D-gate copies dropped
+p1-place,bb989ec (level-1 selects one-hot),placement,-112.8,-5.5,,,,21245,133722,branch issue2-stages; stage spread 128.3 ps (r2 placement read the same way: 195.7 ps); worst endpoints level-2 and level-3 steering copies; 53.7% utilisation; cells without taps
+p1-b93f1ec,b93f1ec (same logic as bb989ec),placement,-217.5,-14.3,,,,,,branch issue2-stages; stage spread 120.7 ps with every stage lower (p26 75.1 ps to p15 195.8 ps); worst endpoints level-2 store_slot copies; paths and floorplan check not examined
