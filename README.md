@@ -49,7 +49,7 @@ Closed:
   threads, runs/ci.rst); later commits change the stage before detailed
   routing, records, pending rows and documents, none of which CI runs.
 * On r3's routed block `signoff` passes every item of size, placement,
-  structure, grid, macros, lvs, drc, parasitics, corners, electrical,
+  structure, grid, macros, lvs, drc, routing, parasitics, corners, electrical,
   crossings, gatesim, power, ir, constrained, exceptions and sdc. Setup is
   met at every corner, and every port register lies within 44.4 ps of the
   mean clock arrival.
@@ -58,9 +58,9 @@ Closed:
   from higher up the tree by a leaf buffer of their own, in two passes; far
   leaf clock buffers and input buffers moved; hold and setup repaired on the
   moved cells' global route, setup to a 15 ps margin.
-* The tree step mends a clock gate that the tree builder leaves without a
-  clock, as it did in r2 and again in r3, and stops on any other unconnected
-  clock pin.
+* The tree builder left the same clock gate without a clock in r2 and r3.
+  The tree step now mends such a gate, as it did in r3, and stops on any
+  other unconnected clock pin.
 * On r3's routed block the project's own checks pass the SLVT share (9.7% of
   163,386 cells), the steering fanout (none over 32 sinks) and the scan
   shift (nine chains, 31,228 flops), and the floorplan check passes (53.9%
