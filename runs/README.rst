@@ -9,7 +9,8 @@ in this folder under the first part of its name (``t5-cts`` in ``t5.rst``,
 ``t2-south`` in ``t2-place.rst``). ``lanes.rst`` records the cell counts and the
 lane decision, ``ci.rst`` the CI runs, and ``t2-cts.rst`` also the clock-gate
 cloning trial. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
-for the full run on r2's routed block (``r2.rst``); r1's main figures are in ``r1.rst``. ``rtl-check.rst`` records the cause of
+for the full run on r3's routed block (``r3.rst``); r2's and r1's main figures are
+in ``r2.rst`` and ``r1.rst``. ``rtl-check.rst`` records the cause of
 the rtl failure and its fix in synthesis, ``eco1.rst`` the ECO stage on
 r1's block, and ``r2.rst`` run r2 with the repairs before detailed routing,
 its sign-off and the ECO for its unclocked clock gate. ``p1.rst`` records
