@@ -160,7 +160,10 @@ not the cause of either. gatesim passes on the final netlist.
 The verdict: ``SIGNOFF FAIL dwt (not signed off): 17 passed; failed:
 gatesim, structure, crossings, power, ir, constrained; open: equiv, rtl,
 slack, clocks, goals``. The six that fail pass every item and fail only on
-their r2 pending rows, which are removed. Other figures: 126.8 mW on the
+their r2 pending rows, which are removed. The full run again at 82012fc,
+with the rows written for r3 and the same routed block, ended ``SIGNOFF
+OPEN dwt (not signed off): 23 passed; open: equiv, rtl, slack, clocks,
+goals``, with the same figures; its record is in ``runs/signoff.csv``. Other figures: 126.8 mW on the
 workload at TT (44.5 mW in the memories), static drop 2.4% on VSS and 1.5%
 on VDD, the worst port register 43.2 ps after the mean arrival at SS, setup
 +9.2 ps at SS, and the tile goal open at 67,552 against 65,536.

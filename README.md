@@ -28,13 +28,12 @@ signs the block off.
 Run r3 is the current block (runs/r3.rst): r2's synthesis and placement, the
 tree step and global route at 3ba5a57, and detailed routing, finish and the
 sign-off at f0e50dd, routed to GDS with no router violation. Its full
-`signoff` run ended `SIGNOFF FAIL dwt (not signed off): 17 passed; failed: gatesim,
-structure, crossings, power, ir, constrained; open: equiv, rtl, slack,
-clocks, goals` (figures in `runs/signoff.csv`). The six checks that fail
-do so only because their pending rows, written for r2's unclocked clock
-gate, now have nothing under them: the tree step mended the
-gate this time, and structure, crossings, gatesim, constrained, power and
-ir pass all their items. The rows are removed.
+`signoff` run at 82012fc, with the pending rows written for r3, ended
+`SIGNOFF OPEN dwt (not signed off): 23 passed; open: equiv, rtl, slack,
+clocks, goals` (figures in `runs/signoff.csv`). The first run at f0e50dd
+had also failed gatesim, structure, crossings, power, ir and constrained,
+but only on their pending rows, written for r2's unclocked clock gate: the
+tree step mended the gate this time, and those checks pass every item.
 
 Closed:
 
