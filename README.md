@@ -26,8 +26,8 @@ from that RTL, and the flow figures from the runs named beside each figure
 signs the block off.
 
 Run r3 is the current block (runs/r3.rst): r2's synthesis and placement, the
-tree step and global route at 3ba5a57, and detailed routing, finish and the
-sign-off at f0e50dd, routed to GDS with no router violation. Its full
+tree step and global route at 3ba5a57, and detailed routing and finish at
+f0e50dd, routed to GDS with no router violation. Its full
 `signoff` run at 82012fc, with the pending rows written for r3, ended
 `SIGNOFF OPEN dwt (not signed off): 23 passed; open: equiv, rtl, slack,
 clocks, goals` (figures in `runs/signoff.csv`). The first run at f0e50dd
