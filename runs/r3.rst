@@ -189,4 +189,9 @@ After the sign-off, on r3's final database:
    * - stage spread (SS extraction, propagated clocks)
      - FAIL, 204.2 ps (p02 46.4 ps, p23 58.8 ps, p22 250.6 ps)
 
+The checks ran at f0e50dd, the floorplan check at 82012fc, whose scripts
+are the same. The stage spread read the SS extraction of the first sign-off
+run; the second run emptied that folder as the step started, after its file
+had been opened, and wrote the same extraction again.
+
 ``make reports``, ``make views`` and ``make eco`` were not run on r3.

@@ -34,4 +34,4 @@ p1-place,bb989ec (level-1 selects one-hot),placement,-112.8,-5.5,,,,21245,133722
 p1-b93f1ec,b93f1ec (same logic as bb989ec),placement,-217.5,-14.3,,,,,,branch issue2-stages; stage spread 120.7 ps with every stage lower (p26 75.1 ps to p15 195.8 ps); worst endpoints level-2 store_slot copies; paths and floorplan check not examined
 r3-route,f0e50dd from r2's placement and r3's global route at 3ba5a57 (RTL of 59960f0),repairs before detailed route and detailed route,15.1,,10.0,0,0,,,tree step mended the unclocked gate; port registers on leaf buffers of their own in two passes; setup repaired to a 15 ps margin; detailed route 3 h 1 min at 12 threads with 48.6 GB peak; 876324 um; no violations after the seventh pass
 r3-signoff,f0e50dd and 82012fc on r3's routed block,full signoff run,9.2,,-1.7,,0,25188,163386,SIGNOFF FAIL at f0e50dd only on six stale pending rows (their items pass) and SIGNOFF OPEN at 82012fc with the rows rewritten; open: hold -1.7 ps at two level-2 paths; one clock pin 78.4 ps at TT; equiv 627 and rtl 13073 registers unproved (register copies without a partner); tile goal
-r3-checks,82012fc's scripts on r3's routed block,project checks on the routed block,,,,,,,,floorplan check PASS (53.9%); SLVT 9.7%; steering fanout PASS (32); scan shift PASS; stage spread 204.2 ps FAIL
+r3-checks,f0e50dd's scripts (unchanged at 82012fc) on r3's routed block,project checks on the routed block,,,,,,,,floorplan check PASS (53.9%); SLVT 9.7%; steering fanout PASS (32); scan shift PASS; stage spread 204.2 ps FAIL
