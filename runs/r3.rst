@@ -192,6 +192,6 @@ After the sign-off, on r3's final database:
 The checks ran at f0e50dd, the floorplan check at 82012fc, whose scripts
 are the same. The stage spread read the SS extraction of the first sign-off
 run; the second run emptied that folder as the step started, after its file
-had been opened, and wrote the same extraction again.
+had been opened, and its extraction gave the same sign-off figures.
 
 ``make reports``, ``make views`` and ``make eco`` were not run on r3.
