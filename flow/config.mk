@@ -51,6 +51,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.65
 # clones, scan chains and the scan nets' buffers, ahead of the resizer's own repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_post.tcl
+# setup repaired on the placement before the tree (place_repair.tcl)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
