@@ -44,6 +44,57 @@ proc reconnect_clock_pins {} {
 }
 reconnect_clock_pins
 
+# The tree builder can leave a register on a trunk net, among the inputs of the next level's
+# buffers: on run r3 a level-1 register sat on a trunk of the slot-pipe gate 2 (clknet_2_2_0)
+# beside eight leaf buffers and a dummy load, and its clock pin read 78.4 ps of slew at TT
+# against 60 ps at the sign-off. The registers of each net that also feeds tree buffers get a
+# leaf buffer of their own (the tree's buffer cell) at their centre, fed from that net.
+proc isolate_trunk_registers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [[$iterm getInst] getMaster]
+      if {[string match BUF* [$cell getName]]} {
+        # a dummy load (its output drives nothing) is no tree buffer
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          incr buffers
+        }
+      } elseif {[regexp {^(SDF|DFF)} [$cell getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    incr count
+    set buffer [odb::dbInst_create $block $master "trunk_leaf_buf_$count"]
+    set leaf [odb::dbNet_create $block "trunk_leaf_net_$count"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %d registers on trunk net %s (beside %d tree buffers) moved to %s" \
+      [llength $registers] [$net getName] $buffers [$buffer getName]]
+  }
+  puts "clock: $count trunk nets had registers"
+}
+isolate_trunk_registers
+
 # memories onto their own clock's register tree, near their nearest ungated leaf or, with
 # MEMORY_CLOCK_LEVELS, that many levels towards the root
 set block [ord::get_db_block]
