@@ -39,13 +39,16 @@ repair_port_report 35
 # r2). A second round takes what the first one's new cells and their routes change.
 # Setup is repaired to a margin of 15 ps: r2's sign-off read the LL1 FIFO's fourth_index
 # endpoints 12.5 ps worse than this stage's 0.0 ps on them, and only 34 endpoints lay under
-# 15 ps on r2's repaired global route. Hold keeps the flow's margin: 4,968 endpoints lay under
-# 15 ps at FF there, and r2's one hold miss at sign-off was 2.3 ps.
+# 15 ps on r2's repaired global route. Hold is repaired to 16 ps, not the flow's 10: the
+# sign-off's extraction read level-2 column-write to seam paths 12.3 ps (r2, column_write_state
+# to write_value, -2.3 ps) and 11.7 ps (r3, column_write_column to bank_address, -1.7 ps) worse
+# at FF than this stage's global route, which had left both at the 10 ps margin.
+set hold_margin 16
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
   repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
-  repair_delay_cells $::env(HOLD_SLACK_MARGIN) route$round
+  repair_delay_cells $hold_margin route$round
   # A second port-register pass takes those that the first one's buffers made late by loading
   # their tap net (on r2's global route: five column_bank copies and one restore_select copy
   # went from under 35 to 47 to 49 ps; after a second pass every port register lay within
