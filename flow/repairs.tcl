@@ -225,14 +225,21 @@ proc repair_input_buffers {slack_limit} {
 proc repair_delay_cells {hold_limit prefix} {
   set mended 0
   for {set round 0} {$round < 4} {incr round} {
-    set pins {}
+    # The hold search's path ends are read in full before the setup searches, since each
+    # find_timing_paths frees the ends of the one before (a crash in r4's stage before
+    # detailed routing, the first time more than one pin came here).
+    set candidates {}
     foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
         -endpoint_path_count 1 -slack_max $hold_limit] {
       set pin [get_property $path endpoint]
       if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+      lappend candidates [get_full_name $pin]
+    }
+    set pins {}
+    foreach name $candidates {
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]] 0] slack]
       if {$setup < 100} continue
-      lappend pins [get_full_name $pin]
+      lappend pins $name
     }
     if {![llength $pins]} break
     foreach name $pins {
