@@ -58,6 +58,12 @@ with an empty HOME.
        before its detailed route; the floorplan check passed with 31,228
        scan flops in nine chains
      - 40 min
+   * - 6f077a6
+     - every step passed through ``.ci/run`` (``CI_THREADS=3``, fresh
+       clone, empty HOME, bare environment), beside r4's global route and
+       the stage before its detailed route on a new machine; utilisation
+       54.3% after placement, 31,228 scan flops in nine chains
+     - 52 min
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers

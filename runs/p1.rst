@@ -207,5 +207,7 @@ Decision
 The change is not merged into main. It moves level 1's low stages up, but
 the spread still misses 120 ps, placed setup is worse than on r2's
 placement (-112.8 against -85.9 ps), and a second synthesis of the same
-logic placed at -217.5 ps. Its commits stay on branch ``issue2-stages``.
+logic placed at -217.5 ps. Its commits were on branch ``issue2-stages``,
+which did not land with the repository: this record is all that remains
+of the change.
 Run r3 and main keep the RTL of 59960f0.

@@ -35,3 +35,8 @@ p1-b93f1ec,b93f1ec (same logic as bb989ec),placement,-217.5,-14.3,,,,,,branch is
 r3-route,f0e50dd from r2's placement and r3's global route at 3ba5a57 (RTL of 59960f0),repairs before detailed route and detailed route,15.1,,10.0,0,0,,,tree step mended the unclocked gate; port registers on leaf buffers of their own in two passes; setup repaired to a 15 ps margin; detailed route 3 h 1 min at 12 threads with 48.6 GB peak; 876324 um; no violations after the seventh pass
 r3-signoff,f0e50dd and 82012fc on r3's routed block,full signoff run,9.2,,-1.7,,0,25188,163386,SIGNOFF FAIL at f0e50dd only on six stale pending rows (their items pass) and SIGNOFF OPEN at 82012fc with the rows rewritten; open: hold -1.7 ps at two level-2 paths; one clock pin 78.4 ps at TT; equiv 627 and rtl 13073 registers unproved (register copies without a partner); tile goal
 r3-checks,f0e50dd's scripts (unchanged at 82012fc) on r3's routed block,project checks on the routed block,,,,,,,,floorplan check PASS (53.9%); SLVT 9.7%; steering fanout PASS (32); scan shift PASS; stage spread 204.2 ps FAIL
+r4-place,a4f9ed8 (RTL of 59960f0; synthesis and floorplan at a5df2e4),placement with setup repaired after detailed placement,11.3,0.0,,,,,135675,new machine at 8 threads; before the repair -85.9 ps and -4.80 ns as r2's placement; 54% utilisation (31873 um2 with macros); stage spread 196.7 ps
+r4-equiv,a4f9ed8 on r4's placement,signoff equiv and rtl with the placed database as the final one,,,,,,,,equiv 627 and rtl 13073 registers unproved as on r3's routed block: the clone step's copies cause both; copies renamed NAME_cloneN$SUFFIX read the same
+r4-cts,7e51d4b (RTL of 59960f0),clock tree with repair,-3.1,,-11.2,,,,,no gate left unclocked; three trunk nets had a register each and each got a leaf buffer; hold repair from -83.4 ps at 22359 endpoints (+5.9% area)
+r4-grt,7e51d4b (RTL of 59960f0),global route with repair,-14.9,,,0,,,,no overflow; 1152367 um; setup miss left at the level-1 slot-pipe gate 1 enable
+r4-pre,955779b from r4's global route,repairs before detailed route with hold to 16 ps,15.3,,14.6,,,,,first try at 6f077a6 crashed in repair_delay_cells after 25 min (freed path ends); hold repair from 6181 endpoints under 16 ps (+1.7% area); port registers within 35 ps
