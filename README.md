@@ -35,6 +35,14 @@ had also failed gatesim, structure, crossings, power, ir and constrained,
 but only on their pending rows, written for r2's unclocked clock gate: the
 tree step mended the gate this time, and those checks pass every item.
 
+Run r4 (runs/r4.rst) builds the block again from the RTL on a new machine,
+with three changes to the flow: setup repaired on the placement, a leaf
+buffer of its own for a register that the tree builder leaves on a trunk
+net, and hold repaired to 16 ps before detailed routing. It is placed,
+globally routed and repaired (setup +15.3 ps at SS and hold +14.6 ps at FF
+on the global route), and its detailed route is under way at 955779b.
+Until r4 is routed and judged, r3's figures below stand.
+
 Closed:
 
 * The RTL is complete at full size with four lanes and matches the reference
@@ -44,14 +52,20 @@ Closed:
 * `signoff` passes lock, design, bench, coverage (100% of lines, 99.5% of
   branches) and mutants (30 of 30, and 18 of 20 in control logic), and CI
   runs them with the flow through placement, the early sign-off and the
-  floorplan check. CI passed through `.ci/run` at 3462b0e (40 minutes at 12
-  threads, runs/ci.rst); later commits change the stage before detailed
-  routing, records, pending rows and documents, none of which CI runs.
+  floorplan check. CI passed through `.ci/run` at 6f077a6 (52 minutes at 3
+  threads beside r4's routing; 40 minutes at 12 threads at 3462b0e,
+  runs/ci.rst); later commits change the stage before detailed routing,
+  records, pending rows and documents, none of which CI runs.
 * On r3's routed block `signoff` passes every item of size, placement,
   structure, grid, macros, lvs, drc, routing, parasitics, corners, electrical,
   crossings, gatesim, power, ir, constrained, exceptions and sdc. Setup is
   met at every corner, and every port register lies within 44.4 ps of the
   mean clock arrival.
+* Setup after placement: the placement stage repairs setup after detailed
+  placement (`flow/place_repair.tcl`). r4's placement reads +11.3 ps WNS
+  and no negative slack at SS with ideal clocks, where the same placement
+  read -85.9 ps and -4.80 ns before the repair (r2's placement, which r3
+  uses, read the same -85.9 ps), against the -44 ps aimed at.
 * Repairs before detailed routing (`flow/route_pre.tcl`): slew with margins,
   with `scan_mode` freed from case analysis; late port registers clocked
   from higher up the tree by a leaf buffer of their own, in two passes; far
@@ -91,13 +105,12 @@ Open:
   gate of r2 was not the cause.
 * The level-1 stage-slack spread is 204.2 ps on r3's routed block with the
   sign-off's extraction and propagated clocks (p02 at 46.4 ps, p22 at
-  250.6 ps), against 120 ps. A change that
-  decodes level 1's selects a stage earlier (run p1, branch
-  `issue2-stages`) read 128.3 ps at placement against 195.7 ps on r2's
-  placement, but placed setup got worse (-112.8 ps against -85.9 ps), so it
-  is not merged.
-* Setup after placement is -85.9 ps on r2's placement, which r3 uses (-57.0
-  ps on the older netlist of runs t5 and r1), against about -44 ps.
+  250.6 ps), against 120 ps, and 196.7 ps on r4's placement. A change that
+  decodes level 1's selects a stage earlier (run p1) read 128.3 ps at
+  placement against 195.7 ps on r2's placement, but placed setup got worse
+  (-112.8 ps against -85.9 ps, before the placement's setup repair
+  existed), so it was not merged; its branch did not land with the
+  repository, and runs/p1.rst describes the change.
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
@@ -112,7 +125,7 @@ open item with its figure and cause.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock `clk` | 888 ps at SS | setup met, +9.2 ps at SS on the routed block; -85.9 ps placed (r2's placement) | run r3 (signoff slack), run p1 |
+| clock `clk` | 888 ps at SS | setup met, +9.2 ps at SS on the routed block (r3); +11.3 ps placed after the placement's setup repair, -85.9 ps before it (r4) | run r3 (signoff slack), run r4 (placed report) |
 | hold | met at SS and FF | met but at two endpoints: -1.7 ps at FF | run r3 (signoff slack) |
 | port registers | within 44.4 ps of the mean clock arrival | 43.2 ps at worst, at SS | run r3 (signoff clocks) |
 | clock-pin slew | 60 ps at TT | 78.4 ps at one pin, the rest under | run r3 (signoff clocks) |
@@ -122,7 +135,7 @@ open item with its figure and cause.
 | tile cycles times lanes | 65,536 at most | 67,552 | bench `workload` |
 | placed instances | about 48,000 | 138,552 cells after synthesis; 163,386 on r3's routed block | runs r3 (signoff record, `make vt-share`) |
 | utilisation and outline | 54%, 1.25:1 | 54.0% at the floorplan, 53.9% on r3's routed block, 1.249:1 (273.240 x 218.700 um) | floorplan check, run r3 |
-| level-1 stage-slack spread | 120 ps at most | 204.2 ps routed (sign-off extraction, propagated clocks); 195.7 ps placed | `make stage-spread`, runs r3, p1 |
+| level-1 stage-slack spread | 120 ps at most | 204.2 ps routed (sign-off extraction, propagated clocks, r3); 196.7 ps placed (r4) | `make stage-spread`, runs r3, r4 |
 | SLVT share | 35% at most | 9.7% of r3's routed block's cells | `make vt-share`, run r3 |
 | steering-register fanout | 32 sinks at most | none over 32 on r3's routed block | `make steering-fanout`, run r3 |
 | router violations | none | none; 876,325 um of wire, none above M7 | run r3 (signoff routing) |
