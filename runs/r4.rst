@@ -151,5 +151,24 @@ of the 37 has the original's D net, its clock net and a buffered
 inverter on a register's QN). Which copies stay unpartnered differs from
 lane to lane: lane 0 of level 2 loses its copies of ``stage1``, ``stage3``
 and ``stage5`` bits 246 to 248, lane 1 those of bits 259 and 265 (but for
-``stage1[265]``), while level 3's copies of the same bits pair. Why is not
-known.
+``stage1[265]``), while level 3's copies of the same bits pair.
+
+The bits explain it. Each stage register of a serial lane is a packed
+``stage1_t`` (and its like) whose top 48 bits are ``control_t``: bit 265 is
+``column_op``, 259 ``forward``, 248 and 247 ``slot[1:0]`` and 246
+``half``. Level 2 has two lanes, lane 0 with only the column sequencer
+(``HAS_COLUMN``) and lane 1 with only the row dispatch (``HAS_ROW``).
+``sequencer_op`` starts from zero and sets neither ``slot`` nor ``half``,
+so lane 0's copies of those bits hold 0 once the lane has issued; lane 1's
+``issue_column`` is the constant 0 and ``dispatch_op`` never sets
+``forward``, so lane 1's ``column_op`` and ``forward`` bits are constant
+too. Level 3's single lane carries both kinds of operation, so the same bits
+change there. The unpartnered copies are thus copies of registers that
+hold a constant in their lane. That fits a partner search by behaviour,
+which cannot tell such a copy from other registers that hold a constant;
+how the check searches was not read. The registers that read the copies
+are left unproved in turn. The constant bits are read from the RTL, not
+simulated. The
+copies are there only because such a bit fans out to more than 32 sinks.
+A lane that does not register the fields it never sets would have neither
+the registers nor their copies; that is an RTL change, not made here.
