@@ -172,3 +172,20 @@ simulated. The
 copies are there only because such a bit fans out to more than 32 sinks.
 A lane that does not register the fields it never sets would have neither
 the registers nor their copies; that is an RTL change, not made here.
+
+Detailed route and finish
+-------------------------
+
+The machine has 47 GB of memory and no swap of its own; a 40 GB swap file
+was added by hand under ``/var`` before the route (r2 and r3 peaked at 48.9
+and 48.6 GB). The stage before detailed routing took 29 minutes, and the
+detailed route 2 h 41 min at 12 threads, with a peak of 48.9 GB (up to
+about 19 GB of it in swap): 52,266 violations after the first pass, 6,409
+after the second, 4,318, 101, 4, 1 and 1, and none after the eighth. 885,038
+um of wire (r3: 876,324) and 1,636,645 vias. Fill, the flow's final report
+and the GDS followed in 8 minutes (``make finish``), and ``make picture``
+made ``layout.png`` from the final routing view.
+
+.. image:: layout.png
+   :alt: r4 routed block
+   :width: 360

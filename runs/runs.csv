@@ -40,3 +40,4 @@ r4-equiv,a4f9ed8 on r4's placement,signoff equiv and rtl with the placed databas
 r4-cts,7e51d4b (RTL of 59960f0),clock tree with repair,-3.1,,-11.2,,,,,no gate left unclocked; three trunk nets had a register each and each got a leaf buffer; hold repair from -83.4 ps at 22359 endpoints (+5.9% area)
 r4-grt,7e51d4b (RTL of 59960f0),global route with repair,-14.9,,,0,,,,no overflow; 1152367 um; setup miss left at the level-1 slot-pipe gate 1 enable
 r4-pre,955779b from r4's global route,repairs before detailed route with hold to 16 ps,15.3,,14.6,,,,,first try at 6f077a6 crashed in repair_delay_cells after 25 min (freed path ends); hold repair from 6181 endpoints under 16 ps (+1.7% area); port registers within 35 ps
+r4-route,955779b from r4's global route (RTL of 59960f0),repairs before detailed route and detailed route,15.3,,14.6,0,0,,,detailed route 2 h 41 min at 12 threads with 48.9 GB peak (40 GB swap file added by hand); 885038 um; no violations after the eighth pass; fill and GDS by make finish
