@@ -189,3 +189,37 @@ made ``layout.png`` from the final routing view.
 .. image:: layout.png
    :alt: r4 routed block
    :width: 360
+
+Sign-off, timing only
+---------------------
+
+There was time in the session only for ``signoff run signoff/dwt.toml -j 14
+--only slack,clocks --out build/signoff/r4-timing`` on r4's final database,
+at 337c760 (the flow's content of 955779b). The full run, the project's own
+checks (stage spread with the sign-off's extraction, SLVT share, steering
+fanout, scan shift, floorplan check), ``make reports`` and ``make views``
+were not run on r4.
+
+slack took 508 s and passed 35 of its 36 items. Hold is met at every corner
+in both modes: the 16 ps margin before detailed routing closed r3's miss.
+Setup at SS in the functional mode misses by 10.5 ps at 4 of 63,574
+endpoints::
+
+    fail setup/func/SS: -0.010479 ns (at least 0), u_level23.u_ll1_fifo.fourth_index[2]$_SDFFE_PN0N_/QN to _232919_/D; 4 of 63574 endpoints miss, by 0.03575 ns in all
+
+The path runs from the LL1 FIFO's ``fourth_index[2]`` through a BUFx10
+driving 85 sinks (63.6 fF, 91 ps) and an AND2x2 that takes 146 ps behind it,
+into one of six unnamed level-2 state registers and into copies of
+``pop_data``. The stage before detailed routing had left +15.3 ps on the
+global route there, so the extraction reads these paths about 26 ps worse;
+r2's sign-off read the same ``fourth_index`` endpoints 12.5 ps worse than
+that stage's estimate. The next step is an ECO on the routed block on this
+net (``make eco`` with the sign-off's extraction), or a larger setup margin
+on the LL1 FIFO's read paths before detailed routing.
+
+clocks took 977 s and passed every item: no clock pin over the slew limit
+at TT and every port register within 44.4 ps of the mean arrival. It
+failed only on the pending row written for r3's slew miss, which is
+removed. The run's verdict, ``SIGNOFF FAIL dwt (not signed off): 0 passed;
+failed: clocks; open: slack``, comes from that row alone; the worst hold
+slack over the corners it read is +4.0 ps.

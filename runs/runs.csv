@@ -41,3 +41,4 @@ r4-cts,7e51d4b (RTL of 59960f0),clock tree with repair,-3.1,,-11.2,,,,,no gate l
 r4-grt,7e51d4b (RTL of 59960f0),global route with repair,-14.9,,,0,,,,no overflow; 1152367 um; setup miss left at the level-1 slot-pipe gate 1 enable
 r4-pre,955779b from r4's global route,repairs before detailed route with hold to 16 ps,15.3,,14.6,,,,,first try at 6f077a6 crashed in repair_delay_cells after 25 min (freed path ends); hold repair from 6181 endpoints under 16 ps (+1.7% area); port registers within 35 ps
 r4-route,955779b from r4's global route (RTL of 59960f0),repairs before detailed route and detailed route,15.3,,14.6,0,0,,,detailed route 2 h 41 min at 12 threads with 48.9 GB peak (40 GB swap file added by hand); 885038 um; no violations after the eighth pass; fill and GDS by make finish
+r4-timing,337c760 on r4's routed block (flow of 955779b),signoff --only slack and clocks,-10.5,-0.036,,,0,,,slack: hold met at every corner in both modes; setup at SS misses at 4 endpoints from the LL1 FIFO's fourth_index[2] (global route had read +15.3 ps); clocks passes every item (it failed only on r3's pending row, removed)

@@ -10,7 +10,7 @@ and 3 in serial engines, and the seam state between blocks is held in eight
 single-port SRAM macros. It is one flat ASAP7 block, `dwt`, clocked at
 1.125 GHz (888 ps), with a register file on a 100 MHz APB clock.
 
-<img src="runs/layout.png" alt="routed block, run r3: the memory row on the north edge, the keep-out in the south-east corner" width="480">
+<img src="runs/layout.png" alt="routed block, run r4: the memory row on the north edge, the keep-out in the south-east corner" width="480">
 
 The documents are in `doc/`: the specification, the interface specification
 (the contract at the ports), the integration notes and the design review.
@@ -38,10 +38,16 @@ tree step mended the gate this time, and those checks pass every item.
 Run r4 (runs/r4.rst) builds the block again from the RTL on a new machine,
 with three changes to the flow: setup repaired on the placement, a leaf
 buffer of its own for a register that the tree builder leaves on a trunk
-net, and hold repaired to 16 ps before detailed routing. It is placed,
-globally routed and repaired (setup +15.3 ps at SS and hold +14.6 ps at FF
-on the global route), and its detailed route is under way at 955779b.
-Until r4 is routed and judged, r3's figures below stand.
+net, and hold repaired to 16 ps before detailed routing. The stage before
+detailed routing left setup +15.3 ps at SS and hold +14.6 ps at FF on the
+global route, and r4 is routed to GDS at 955779b with no router violation
+(885,038 um; the picture above). Only `signoff`'s slack and clocks checks
+ran on it in this session (`--only slack,clocks`): hold is met at every
+corner in both modes, and setup at SS misses by 10.5 ps at 4 endpoints
+from the LL1 FIFO's `fourth_index[2]` (runs/r4.rst); clocks passes every item (clock-pin slew and port skew),
+and failed only on r3's pending row, now removed. The full
+sign-off run and the project's own checks were not run on r4, so the
+figures below are r3's unless they name r4.
 
 Closed:
 
@@ -56,6 +62,10 @@ Closed:
   threads beside r4's routing; 40 minutes at 12 threads at 3462b0e,
   runs/ci.rst); later commits change the stage before detailed routing,
   records, pending rows and documents, none of which CI runs.
+* On r4's routed block `signoff` clocks passes every item: the registers
+  that the tree builder left on trunk nets have leaf buffers of their own,
+  and r3's clock pin at 78.4 ps of slew is gone. Hold is met at every
+  corner in both modes.
 * On r3's routed block `signoff` passes every item of size, placement,
   structure, grid, macros, lvs, drc, routing, parasitics, corners, electrical,
   crossings, gatesim, power, ir, constrained, exceptions and sdc. Setup is
@@ -88,13 +98,10 @@ Closed:
 
 Open:
 
-* slack on r3: hold at FF misses by 1.7 ps at two endpoints in both modes,
-  from a level-2 column-write register to the level-2 seam's bank address.
-  The stage before detailed routing left 10.0 ps there on the global route.
-  An ECO on the routed block costs about a full detailed route here.
-* clocks on r3: one clock pin over the slew limit, 78.4 ps at TT against
-  60 ps. The tree builder put that level-1 register on a trunk net of a
-  slot-pipe clock gate, beside eight leaf buffers.
+* slack on r4: setup at SS misses by 10.5 ps at 4 endpoints from the LL1
+  FIFO's `fourth_index[2]`, which the global route had read at +15.3 ps;
+  hold is met (r3 missed hold by 1.7 ps at FF). An ECO on the routed block
+  is next.
 * equiv on r3: 627 of 31,269 registers of level 2 are not proved equal to
   the synthesised netlist. 37 copies of level-2 lane registers that the
   clone step made have no partner there, and the registers they feed are
@@ -125,10 +132,10 @@ open item with its figure and cause.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clock `clk` | 888 ps at SS | setup met, +9.2 ps at SS on the routed block (r3); +11.3 ps placed after the placement's setup repair, -85.9 ps before it (r4) | run r3 (signoff slack), run r4 (placed report) |
-| hold | met at SS and FF | met but at two endpoints: -1.7 ps at FF | run r3 (signoff slack) |
-| port registers | within 44.4 ps of the mean clock arrival | 43.2 ps at worst, at SS | run r3 (signoff clocks) |
-| clock-pin slew | 60 ps at TT | 78.4 ps at one pin, the rest under | run r3 (signoff clocks) |
+| clock `clk` | 888 ps at SS | -10.5 ps at SS at 4 endpoints on r4's routed block; met, +9.2 ps, on r3's; +11.3 ps placed after the placement's setup repair, -85.9 ps before it (r4) | runs r4 and r3 (signoff slack), run r4 (placed report) |
+| hold | met at SS and FF | met, +4.0 ps at worst (r4); r3 missed at two endpoints by 1.7 ps at FF | run r4 (signoff slack), run r3 |
+| port registers | within 44.4 ps of the mean clock arrival | within it (r4); 43.2 ps at worst on r3 | run r4 (signoff clocks), run r3 |
+| clock-pin slew | 60 ps at TT | every pin under (r4); 78.4 ps at one pin on r3 | run r4 (signoff clocks), run r3 |
 | level-1 latency, interior | equal for every coefficient | 28 cycles, every interior coefficient | bench `workload` |
 | level-1 latency, largest | 36 cycles | 36 cycles | bench, every run |
 | 9/7 tile of 256, first to last beat | 16,384 cycles | 16,888 cycles | bench `workload` |
@@ -138,7 +145,7 @@ open item with its figure and cause.
 | level-1 stage-slack spread | 120 ps at most | 204.2 ps routed (sign-off extraction, propagated clocks, r3); 196.7 ps placed (r4) | `make stage-spread`, runs r3, r4 |
 | SLVT share | 35% at most | 9.7% of r3's routed block's cells | `make vt-share`, run r3 |
 | steering-register fanout | 32 sinks at most | none over 32 on r3's routed block | `make steering-fanout`, run r3 |
-| router violations | none | none; 876,325 um of wire, none above M7 | run r3 (signoff routing) |
+| router violations | none | none; 876,325 um of wire, none above M7 (r3); none after the router's eighth pass, 885,038 um (r4) | run r3 (signoff routing), run r4 (router log) |
 | static IR drop | 3% at most | 2.4% (16.7 mV on VSS), 1.5% (10.8 mV on VDD) | run r3 (signoff ir) |
 | power | | 126.8 mW on the workload at TT, 44.5 mW of it in the memories | run r3 (signoff power) |
 
