@@ -25,7 +25,7 @@ from that RTL, and the flow figures from the runs named beside each figure
 (records in `runs/`). Nothing is signed off: only the verdict SIGNOFF PASS
 signs the block off.
 
-Run r3 is the current block (runs/r3.rst): r2's synthesis and placement, the
+Run r3 is the last block judged by a full sign-off run (runs/r3.rst): r2's synthesis and placement, the
 tree step and global route at 3ba5a57, and detailed routing and finish at
 f0e50dd, routed to GDS with no router violation. Its full
 `signoff` run at 82012fc, with the pending rows written for r3, ended
