@@ -105,11 +105,15 @@ Open:
 * equiv on r3: 627 of 31,269 registers of level 2 are not proved equal to
   the synthesised netlist. 37 copies of level-2 lane registers that the
   clone step made have no partner there, and the registers they feed are
-  not proved. gatesim passes on the final netlist.
+  not proved. gatesim passes on the final netlist. r4's placement reads
+  the same, so the clone step is the cause; the 37 copy registers that
+  hold a constant in their lane (read from the RTL, runs/r4.rst).
 * rtl on r3: 13,073 of 30,911 registers' next states and both level-2
   memories' `ce_in` are not proved equal to the RTL. 1,149 register copies
   and 83 level-2 and level-3 state registers have no partner. The unclocked
-  gate of r2 was not the cause.
+  gate of r2 was not the cause. r4's placement reads the same 13,073, and
+  the floorplan database before the clone step passed, so the copies are
+  the cause; renaming them changed nothing.
 * The level-1 stage-slack spread is 204.2 ps on r3's routed block with the
   sign-off's extraction and propagated clocks (p02 at 46.4 ps, p22 at
   250.6 ps), against 120 ps, and 196.7 ps on r4's placement. A change that
@@ -121,11 +125,17 @@ Open:
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
-* The block has 138,552 cells after synthesis (r2's netlist, which r3 uses)
+* The block has 138,560 cells after synthesis (r2's and r4's netlist)
   against the plan's 48,000 placed instances.
+* The CI test takes 40 minutes at 12 threads (52 at 3) against the 20
+  aimed at.
+* Clock-gated branches are balanced coarsely; the skew is covered by hold
+  cells, not removed.
 
-Not run on r3: `make reports`, `make views` and `make eco`, which has not
-run since its port-register step changed. `signoff/pending` lists every
+Not run on r4: the full `signoff` run (only slack and clocks ran), the
+project's own checks on the routed block, `make reports`, `make views` and
+`make eco`. Not run on r3: `make reports`, `make views` and `make eco`,
+which has not run since its port-register step changed. `signoff/pending` lists every
 open item with its figure and cause.
 
 ## Targets
@@ -140,7 +150,7 @@ open item with its figure and cause.
 | level-1 latency, largest | 36 cycles | 36 cycles | bench, every run |
 | 9/7 tile of 256, first to last beat | 16,384 cycles | 16,888 cycles | bench `workload` |
 | tile cycles times lanes | 65,536 at most | 67,552 | bench `workload` |
-| placed instances | about 48,000 | 138,552 cells after synthesis; 163,386 on r3's routed block | runs r3 (signoff record, `make vt-share`) |
+| placed instances | about 48,000 | 138,560 cells after synthesis; 163,386 on r3's routed block | runs r3 (signoff record, `make vt-share`) |
 | utilisation and outline | 54%, 1.25:1 | 54.0% at the floorplan, 53.9% on r3's routed block, 1.249:1 (273.240 x 218.700 um) | floorplan check, run r3 |
 | level-1 stage-slack spread | 120 ps at most | 204.2 ps routed (sign-off extraction, propagated clocks, r3); 196.7 ps placed (r4) | `make stage-spread`, runs r3, r4 |
 | SLVT share | 35% at most | 9.7% of r3's routed block's cells | `make vt-share`, run r3 |
