@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+# planned size: the frozen RTL at four lanes, 138,560 cells after synthesis
+cells = 140000
 
 [limits]
 ir_drop_pct = 3
@@ -76,3 +77,9 @@ max = 0
 figure = "tile256_lane_cycles"
 value = "bench_tile256_cycles * bench_lanes"
 max = 65536
+
+# outline fixed at RTL freeze: 273.240 x 218.700 um at 54% utilisation of the scan netlist
+[[goal]]
+figure = "die_area_um2"
+min = 59757
+max = 59758
