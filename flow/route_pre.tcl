@@ -37,9 +37,9 @@ repair_port_report 35
 # Timing is repaired on the global route of the moved cells' nets: repaired on the placement's
 # estimate of them, scan-shift hold read 27 ps worse at FF once they were routed (first try of
 # r2). A second round takes what the first one's new cells and their routes change.
-# Setup is repaired to a margin of 15 ps: r2's sign-off read the LL1 FIFO's fourth_index
-# endpoints 12.5 ps worse than this stage's 0.0 ps on them, and only 34 endpoints lay under
-# 15 ps on r2's repaired global route. Hold is repaired to 16 ps, not the flow's 10: the
+# Setup is repaired to a margin of 30 ps: the sign-off's extraction read the LL1 FIFO's
+# fourth_index endpoints 12.5 ps (r2) and 25.8 ps (r4) worse than this stage's global route,
+# and the ECO stage after routing takes what is left. Hold is repaired to 16 ps, not the flow's 10: the
 # sign-off's extraction read level-2 column-write to seam paths 12.3 ps (r2, column_write_state
 # to write_value, -2.3 ps) and 11.7 ps (r3, column_write_column to bank_address, -1.7 ps) worse
 # at FF than this stage's global route, which had left both at the 10 ps margin.
@@ -47,7 +47,7 @@ set hold_margin 16
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -verbose
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
   repair_delay_cells $hold_margin route$round
   # A second port-register pass takes those that the first one's buffers made late by loading
   # their tap net (on r2's global route: five column_bank copies and one restore_select copy
