@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage eco-clock eco-route reports picture
+.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff project-checks hold-profile eco eco-stage eco-clock eco-route reports picture
 
 synth:
 	$(ORFS) synth
@@ -27,8 +27,12 @@ place:
 cts:
 	$(ORFS) cts
 
+# The detailed route runs at a pinned thread count, so that it repeats exactly and its peak
+# memory, measured at that count, stays within a 48 GB machine without swap.
+ROUTE_THREADS ?= 8
 route:
-	$(ORFS) route
+	$(ORFS) cts
+	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
 finish:
 	$(ORFS) finish
@@ -71,14 +75,30 @@ floorplan-check:
 signoff-early:
 	signoff run signoff/dwt.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_4_place_resized.odb --out $(BUILD)/signoff/early
 
-# the whole block from the RTL to GDS, then the sign-off and the project's own checks
+# The whole block from the RTL: the flow to GDS, the sign-off's extraction of the routed block,
+# the ECO stage with it as the last stage, then the full sign-off run and the project's own checks
+# on the ECO's database. The first run judges only slack, so its verdict is not the block's.
 signoff: finish
+	-signoff run signoff/dwt.toml -j $(THREADS) --only parasitics,slack --out $(BUILD)/signoff/routed
+	test -f $(BUILD)/signoff/routed/parasitics/SS.spef && test -f $(BUILD)/signoff/routed/parasitics/FF.spef
+	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
 	status=0; \
-	signoff run signoff/dwt.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory stage-spread SPREAD_DB=$(FLOW_RESULTS)/6_final.odb \
+	signoff run signoff/dwt.toml -D variant=eco -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=eco \
 		SPREAD_SPEF=$(BUILD)/signoff/dwt/parasitics/SS.spef || status=1; \
-	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# the project's own checks on one final database, each run even where one before it fails
+CHECK_FINAL = $(FLOW_RESULTS)/6_final.odb
+project-checks:
+	status=0; \
+	for check in "stage-spread SPREAD_DB=$(CHECK_FINAL) SPREAD_SPEF=$(SPREAD_SPEF)" \
+	    "floorplan-check CHECK_DB=$(CHECK_FINAL)" "vt-share VT_SHARE_DB=$(CHECK_FINAL)" \
+	    "steering-fanout STEERING_DB=$(CHECK_FINAL)" "scan-shift SCAN_DB=$(CHECK_FINAL)" reset-x; do \
+	  $(MAKE) --no-print-directory $$check || { echo "project check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 include $(dir $(lastword $(MAKEFILE_LIST)))dft.mk
 
 # hold misses of a database with a built tree, by endpoint kind (HOLD_SHIFT_FREE=1 leaves scan_en free)
