@@ -29,8 +29,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# Setup misses of a few picoseconds are first taken by threshold-voltage swaps alone. The
+# kit's R, L and SL cells have one layout but for the implant, so a swap needs no legalisation
+# and no new wire: routed again, the 668 nets around r4's two changed cells took the detailed
+# router through the whole block, past 45 GB at 20% of its first pass.
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -verbose
+repair_report "after threshold swaps"
+
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 # Slew. The nets over the limit are long runs from one strong buffer (up to 90 x 147 um), and
 # repair_design can't rebuffer them on the routed block (RSZ-0075). Each gets a buffer tree
@@ -114,15 +120,46 @@ repair_clock_buffers 55
 repair_report "after clock buffers"
 repair_input_buffers 20
 repair_report "after input buffers"
-repair_timing -hold -hold_margin $margin -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# hold and the rest of setup only where the extraction reads a miss
+if {[sta::worst_slack -corner fast -min] < 0 || [sta::worst_slack -corner slow -min] < 0} {
+  repair_timing -hold -hold_margin $margin -verbose
+}
+if {[sta::worst_slack -corner slow -max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
 repair_report "after repair_timing"
 repair_delay_cells -1 eco
 set rerouted $::repair_rerouted
 set moved $::repair_moved
 repair_report "after delay cells"
 
+# A cell that only changed its threshold voltage keeps its place and its wires.
+proc layout_name {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+set new_layout 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lsearch -exact $moved $name] >= 0
+      || [layout_name [lindex [dict get $before $name] 0]] ne [layout_name [[$inst getMaster] getName]]} {
+    incr new_layout
+  }
+}
+if {!$new_layout && ![llength $rerouted]} {
+  set swapped [llength [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    set name
+  }]]
+  puts "eco: $swapped threshold swaps, no cell moved or added; no routing"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 # only new and resized cells move in legalisation
+remove_fillers
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

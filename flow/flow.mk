@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff project-checks hold-profile eco eco-stage eco-clock eco-route reports picture
+.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff project-checks hold-profile eco eco-stage eco-clock eco-route eco-final reports picture
 
 synth:
 	$(ORFS) synth
@@ -118,9 +118,14 @@ eco:
 	$(MAKE) --no-print-directory eco-stage FLOW_VARIANT=eco ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 
 ECO_SCRIPT ?= flow/eco.tcl
+# An ECO of threshold swaps alone writes 6_1_fill.odb itself and needs no routing.
 eco-stage:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_$(basename $(notdir $(ECO_SCRIPT)))
-	$(MAKE) --no-print-directory eco-route FLOW_VARIANT=eco
+	if [ -f $(FLOW_RESULTS)/6_0_eco_grt.odb ]; then \
+	  $(MAKE) --no-print-directory eco-route FLOW_VARIANT=eco; \
+	else \
+	  $(MAKE) --no-print-directory eco-final FLOW_VARIANT=eco; \
+	fi
 
 # the same ECO variant for clock gates that the tree builder left without a clock (flow/eco_clock.tcl):
 # only their clock nets are routed again
@@ -132,6 +137,9 @@ eco-clock:
 eco-route:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 		ECO_NO_ACCESS='$(ECO_NO_ACCESS)'
+	$(MAKE) --no-print-directory eco-final
+
+eco-final:
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 
