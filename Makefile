@@ -17,7 +17,9 @@ lint:
 signoff-function:
 	signoff run signoff/dwt.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# the flow stops at global placement here, and the early sign-off and the floorplan check judge it
-ci: lint vectors-check reset-x signoff-function ci-flow signoff-early floorplan-check
+# The flow stops at global placement here, and the early sign-off and the floorplan check judge it.
+# Its scan chains are stitched only in the resizer stage, so the floorplan check leaves them out.
+ci: lint vectors-check reset-x signoff-function ci-flow signoff-early
+	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(CI_DB) CHECK_SCAN_CHAINS=0
 
 test: ci

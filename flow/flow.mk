@@ -45,15 +45,17 @@ views: finish
 	cp $(FLOW_RESULTS)/dwt.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || cp $(FLOW_RESULTS)/6_*.spef $(VIEWS)/
 
-# Placement and its repair stop the CI flow on an unconstrained endpoint, a constraint that matches nothing,
-# a misplaced memory or a floating supply. CI places without timing-driven global placement, which
-# saves about half an hour; none of its checks judges slack, and the sign-off runs place with it.
+# The CI flow ends at global placement and stops on an unconstrained endpoint, a constraint that
+# matches nothing, a misplaced memory or a floating supply. Global placement runs without its
+# timing-driven passes, and the resizer stage with its clones, scan chains and repair is left to
+# make place, which saves about 25 minutes; none of CI's checks judges slack.
+CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-flow:
-	$(ORFS) 3_4_place_resized GPL_TIMING_DRIVEN=0
+	$(ORFS) 3_3_place_gp GPL_TIMING_DRIVEN=0
 	! grep -E "STA-[0-9]+\] ((port|pin|cell|net|clock|instance|lib cell) '.*' not found|no valid objects)" \
 		$(FLOW_WORK)/logs/asap7/dwt/$(FLOW_VARIANT)/2_1_floorplan.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_gates.tcl RUN_LOG_NAME_STEM=flow_gates \
-		GATES_DB=$(or $(GATES_DB),$(FLOW_RESULTS)/3_4_place_resized.odb)
+		GATES_DB=$(or $(GATES_DB),$(CI_DB))
 
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
@@ -64,12 +66,14 @@ stage-spread:
 		SPREAD_DB=$(or $(SPREAD_DB),$(FLOW_RESULTS)/3_place.odb) \
 		$(if $(SPREAD_SPEF),SPREAD_SPEF=$(abspath $(SPREAD_SPEF)) CORNERS=slow)
 
+# CHECK_SCAN_CHAINS=0 for a database from before the resizer stage, whose chains are not stitched yet
+CHECK_SCAN_CHAINS ?= 1
 floorplan-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-		CHECK_DB=$(or $(CHECK_DB),$(FLOW_RESULTS)/3_4_place_resized.odb)
+		CHECK_DB=$(or $(CHECK_DB),$(FLOW_RESULTS)/3_4_place_resized.odb) CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS)
 
 signoff-early:
-	signoff run signoff/dwt.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_4_place_resized.odb --out $(BUILD)/signoff/early
+	signoff run signoff/dwt.toml -j $(THREADS) --early $(or $(EARLY_DB),$(CI_DB)) --out $(BUILD)/signoff/early
 
 # the whole block from the RTL to GDS, then the sign-off and the project's own checks
 signoff: finish

@@ -226,34 +226,39 @@ proc next_link {net port chained_name} {
   return ""
 }
 
-set chained {}
-set lengths {}
-for {set index 0} {$index < 9} {incr index} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set length 0
-  while {[set link [next_link $net "scan_out\[$index\]" chained]] ni {end ""}} {
-    dict set chained [$link getName] $index
-    incr length
-    set net [[$link findITerm QN] getNet]
+set judged_chains $::env(CHECK_SCAN_CHAINS)
+if {$judged_chains} {
+  set chained {}
+  set lengths {}
+  for {set index 0} {$index < 9} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    while {[set link [next_link $net "scan_out\[$index\]" chained]] ni {end ""}} {
+      dict set chained [$link getName] $index
+      incr length
+      set net [[$link findITerm QN] getNet]
+    }
+    lappend lengths $length
+    if {$link ne "end"} {
+      judge "scan chain $index" 0 "broken after $length flops"
+    }
   }
-  lappend lengths $length
-  if {$link ne "end"} {
-    judge "scan chain $index" 0 "broken after $length flops"
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr flops
+    }
   }
+  set core_lengths [lrange $lengths 0 7]
+  set balanced [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
+  judge "scan chains" [expr {[dict size $chained] == $flops && $balanced}] \
+    "[dict size $chained] of $flops scan flops in chains of $lengths"
+} else {
+  puts [format "%-4s %-22s %s" SKIP "scan chains" "not judged, the chains are stitched in the resizer stage"]
 }
-set flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flops
-  }
-}
-set core_lengths [lrange $lengths 0 7]
-set balanced [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
-judge "scan chains" [expr {[dict size $chained] == $flops && $balanced}] \
-  "[dict size $chained] of $flops scan flops in chains of $lengths"
 
 if {$failures} {
   puts "floorplan check: FAIL, $failures items"
   exit 1
 }
-puts "floorplan check: PASS"
+puts "floorplan check: PASS[expr {$judged_chains ? "" : ", scan chains not judged"}]"
