@@ -48,7 +48,7 @@ views: finish
 # The CI flow ends at global placement and stops on an unconstrained endpoint, a constraint that
 # matches nothing, a misplaced memory or a floating supply. Global placement runs without its
 # timing-driven passes, and the resizer stage with its clones, scan chains and repair is left to
-# make place, which saves about 25 minutes; none of CI's checks judges slack.
+# make place, which saves about 22 minutes at 3 threads; none of CI's checks judges slack.
 CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-flow:
 	$(ORFS) 3_3_place_gp GPL_TIMING_DRIVEN=0
