@@ -64,6 +64,12 @@ with an empty HOME.
        the stage before its detailed route on a new machine; utilisation
        54.3% after placement, 31,228 scan flops in nine chains
      - 52 min
+   * - 75d2c56
+     - every step passed through ``.ci/run`` (``CI_THREADS=3``, fresh
+       clone, empty HOME, bare environment) with the flow through global
+       placement, and the floorplan check passed with the scan chains not
+       judged. Lock was not applicable, as the clone had no lock beside it
+     - 23 min
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers
@@ -80,3 +86,129 @@ global placement and 19 in the resizer stage with the clones, scan chains and
 scan-net repair. None of CI's checks judges slack, so from 0f9d5e4 its
 placement leaves out the timing-driven passes, and ``.ci/run`` runs at 14
 threads; at 4 threads the test then took 47 minutes.
+
+Flow through global placement
+-----------------------------
+
+At 6f077a6 the CI test took 52 minutes at 3 threads, and 22.5 of them were
+the resizer stage of placement. Its ``repair_design`` alone ran 1,305 s on a
+single core in this session's build, after the stage's hook had cloned the
+steering registers, stitched the scan chains and buffered the ports and scan
+nets. The function sign-off came next, with the mutants on its longest
+path. The CI flow now ends at ``3_3_place_gp.odb``, still without the
+timing-driven passes, and the resizer stage, detailed placement and the
+placement's setup repair run only in ``make place``. Flow gates, the early
+sign-off and the floorplan check judge the globally placed database.
+
+.. list-table:: Wall time of each CI step at 3 threads, in seconds
+   :header-rows: 1
+
+   * - step
+     - 6f077a6, CI log
+     - this build, steps one at a time
+     - 75d2c56, CI run
+   * - lint, vector check, reset simulation
+     - (not timed)
+     - 11
+     - 15
+   * - function sign-off (lock, design, bench, coverage, mutants)
+     - 693 in mutants, as printed
+     - 742
+     - 627
+   * - synthesis
+     - 313
+     - 285
+     - 223
+   * - floorplan
+     - 110
+     - 90
+     - 87
+   * - global placement, both passes and pin placement
+     - 231
+     - 245
+     - 159
+   * - resizer stage (clones, scan chains, ``repair_design``)
+     - 1,352
+     - 1,366
+     - (not run)
+   * - flow gates
+     - (not timed)
+     - 38 on the resized database
+     - 24
+   * - early sign-off
+     - 370, as printed
+     - 347 on the resized database, 308 on the globally placed one
+     - 215
+   * - floorplan check
+     - (not timed)
+     - 8 on the resized database, 4 on the globally placed one
+     - 3
+   * - whole test
+     - 3,148
+     -
+     - 1,355
+
+The columns ran under different loads. The 6f077a6 run shared the machine
+with r4's routing, and this session's build with a load average of 18 to 30
+from other runs, while the 75d2c56 run was quieter. Synthesis and the
+function sign-off do the same work in all three.
+
+The function sign-off is now the largest step. In the 75d2c56 run it took
+627 s, of which bench and coverage ended after 115 s. The mutants' runs
+then went on for 437 s (52 mutants) and their proofs for 69 s, so the
+mutants took about 8.5 of the test's 22.6 minutes. Nothing was removed to
+save time, and the test is still over the 20 minutes aimed at.
+
+Each check was run on both databases of this session's build, and every
+item that it has on the globally placed database passes::
+
+    PASS  exceptions   3 of 3 items passed, 306 s
+    PASS  constrained  19 of 19 items passed, 307 s
+    PASS  sdc          21 of 21 items passed, 307 s
+    figures: timed_endpoints=1.2285e+05 exceptions=20 excepted_endpoints=1518 max_delays_ns=10.888
+    PASS utilisation            54.0% = (21387 cells + 9831 macros) / 57863 um2 (target 54%)
+    SKIP scan chains            not judged, the chains are stitched in the resizer stage
+
+.. list-table:: Checks on the resized and the globally placed database
+   :header-rows: 1
+
+   * - check
+     - ``3_4_place_resized.odb``
+     - ``3_3_place_gp.odb``
+   * - flow gates
+     - 3 of 3 items pass
+     - 3 of 3 items pass
+   * - early sign-off
+     - 2, 3, 19 and 21 items pass in placement, exceptions, constrained
+       and sdc, with 127,590 timed and 2,140 excepted endpoints
+     - the same items pass, with 122,850 timed and 1,518 excepted
+       endpoints
+   * - floorplan check, utilisation
+     - 54.3% (21,567 um2 of cells)
+     - 54.0% (21,387 um2 of cells)
+   * - floorplan check, scan chains
+     - 31,228 of 31,228 scan flops in nine chains
+     - not judged (30,042 scan flops, none in a chain)
+
+The early sign-off's options and the ``[[inserted]]`` entry stay as they
+were. Each scan input is tied to its own flop's output from the floorplan
+on, so no scan input is left undriven and every register endpoint is
+judged. The scan ports are not yet connected to a chain, so the paths
+from ``scan_in`` and to ``scan_out`` are not judged, and neither are the
+clone step's copies or the resizer's buffers, which account for the fewer
+timed and excepted endpoints.
+
+The floorplan check cannot judge the scan chains before they are stitched.
+Run on the globally placed database with ``CHECK_SCAN_CHAINS=1`` it fails
+every chain (``0 of 30042 scan flops in chains of 0 0 0 0 0 0 0 0 0``), so
+CI runs it with ``CHECK_SCAN_CHAINS=0``, which prints the item as SKIP and
+ends with ``floorplan check: PASS, scan chains not judged``. That setting
+still fails a bad database, as on ``2_1_floorplan.odb``, whose pins are not
+placed. ``make place`` and ``make signoff`` judge the chains as before.
+
+What CI no longer runs is the resizer stage's hook (``flow/place_post.tcl``
+with the clone step and scan stitching), ``repair_design``, detailed
+placement, the placement's setup repair, and the scan-chain item of the
+floorplan check. A fault in any of these now shows only in ``make place``.
+The CI run was made from a clone in a folder with no lock beside it, so
+``signoff`` printed lock as not applicable in both of its runs.

@@ -57,11 +57,10 @@ Closed:
   interior coefficient and at most 36 for any.
 * `signoff` passes lock, design, bench, coverage (100% of lines, 99.5% of
   branches) and mutants (30 of 30, and 18 of 20 in control logic), and CI
-  runs them with the flow through placement, the early sign-off and the
-  floorplan check. CI passed through `.ci/run` at 6f077a6 (52 minutes at 3
-  threads beside r4's routing; 40 minutes at 12 threads at 3462b0e,
-  runs/ci.rst); later commits change the stage before detailed routing,
-  records, pending rows and documents, none of which CI runs.
+  runs them with the flow through global placement, the early sign-off and
+  the floorplan check. CI passed through `.ci/run` at 75d2c56 in 23
+  minutes at 3 threads, where the flow through the resizer stage had taken
+  52 at 6f077a6 (runs/ci.rst).
 * On r4's routed block `signoff` clocks passes every item: the registers
   that the tree builder left on trunk nets have leaf buffers of their own,
   and r3's clock pin at 78.4 ps of slew is gone. Hold is met at every
@@ -127,8 +126,9 @@ Open:
   and bottom edges is needed at four lanes, and two lanes are not built.
 * The block has 138,560 cells after synthesis (r2's and r4's netlist)
   against the plan's 48,000 placed instances.
-* The CI test takes 40 minutes at 12 threads (52 at 3) against the 20
-  aimed at.
+* The CI test takes 23 minutes at 3 threads against the 20 aimed at. The
+  function sign-off takes 10.5 of them, 8.5 in mutants, and synthesis
+  and the early sign-off about 4 each.
 * Clock-gated branches are balanced coarsely; the skew is covered by hold
   cells, not removed.
 
@@ -172,7 +172,7 @@ Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lint, the vectors against the model, the four-state reset simulation, `signoff` on lock, design, bench, coverage and mutants, the flow through placement and its repair with its gates (unconstrained endpoints, unmatched constraints, misplaced memories, floating supplies), `signoff run --early` on the placed database and the floorplan check |
+| `make test` | the CI test: lint, the vectors against the model, the four-state reset simulation, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement with its gates (unconstrained endpoints, unmatched constraints, misplaced memories, floating supplies), `signoff run --early` on the globally placed database and the floorplan check without its scan-chain item. The resizer stage, which clones registers and stitches the chains, and detailed placement run only in `make place`. |
 | `make bench` | the bench alone, one line a run |
 | `make place` | synthesis, floorplan and placement, with the placed report |
 | `make signoff` | the block from the RTL to GDS, then the full `signoff` run and the project's own checks |
