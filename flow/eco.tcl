@@ -146,15 +146,22 @@ foreach inst [$block getInsts] {
     incr new_layout
   }
 }
+# The swaps are listed for flow/eco_swap.tcl, which makes them on the routed database as it
+# was read: in this session the incremental global route took the wires off every net on a
+# cell that the resizer tried (three nets open at the sign-off, first try on r4), and without
+# it the resizer's swap crashed in the global router's callback.
 if {!$new_layout && ![llength $rerouted]} {
-  set swapped [llength [lmap inst [$block getInsts] {
-    set name [$inst getName]
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-    set name
-  }]]
-  puts "eco: $swapped threshold swaps, no cell moved or added; no routing"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  set swaps [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lindex [dict get $before [$inst getName]] 0] ne $master} {
+      puts $swaps "[$inst getName] $master"
+      incr count
+    }
+  }
+  close $swaps
+  puts "eco: $count threshold swaps, no cell moved or added; no routing"
   exit
 }
 

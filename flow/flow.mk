@@ -122,13 +122,15 @@ eco:
 	$(MAKE) --no-print-directory eco-stage FLOW_VARIANT=eco ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 
 ECO_SCRIPT ?= flow/eco.tcl
-# An ECO of threshold swaps alone writes 6_1_fill.odb itself and needs no routing.
+# An ECO of threshold swaps alone needs no routing: flow/eco_swap.tcl makes them on the routed
+# database.
 eco-stage:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_$(basename $(notdir $(ECO_SCRIPT)))
-	if [ -f $(FLOW_RESULTS)/6_0_eco_grt.odb ]; then \
-	  $(MAKE) --no-print-directory eco-route FLOW_VARIANT=eco; \
-	else \
+	if [ -f $(FLOW_RESULTS)/6_0_eco_swaps.txt ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap && \
 	  $(MAKE) --no-print-directory eco-final FLOW_VARIANT=eco; \
+	else \
+	  $(MAKE) --no-print-directory eco-route FLOW_VARIANT=eco; \
 	fi
 
 # the same ECO variant for clock gates that the tree builder left without a clock (flow/eco_clock.tcl):
