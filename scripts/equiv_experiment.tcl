@@ -1,6 +1,6 @@
 # the clone step's edits one at a time, on a database for the equiv and rtl checks
 set experiment $::env(EXPERIMENT)
-if {$experiment ni {baseline copy tree inverter stitch clone}} {
+if {$experiment ni {baseline copy tree inverter several stitch clone}} {
   error "unknown experiment $experiment"
 }
 read_db $::env(INPUT)
@@ -50,8 +50,10 @@ if {$experiment eq "copy"} {
 }
 
 # copy with the buffer tree taken out
-# Leaf sinks are found as clone_steering.tcl finds them and split in two halves.
-if {$experiment in {tree inverter}} {
+# Leaf sinks are found as clone_steering.tcl finds them and split in two halves, the copy
+# taking the second, with an inverter beside each half where needed.
+proc split_sinks {block inst experiment} {
+  set output [[$inst findITerm QN] getNet]
   set pending [list [list $output 0]]
   set sinks {}
   set tree {}
@@ -77,10 +79,10 @@ if {$experiment in {tree inverter}} {
   }
   set inverted_count [llength [lsearch -all -index 1 $sinks 1]]
   if {$experiment eq "tree" && $inverted_count} {
-    error "$::env(REGISTER) has $inverted_count sinks behind an inverter; use the inverter experiment"
+    error "[$inst getName] has $inverted_count sinks behind an inverter; use the inverter experiment"
   }
   if {$experiment eq "inverter" && !$inverted_count} {
-    error "$::env(REGISTER) has no sink behind an inverter"
+    error "[$inst getName] has no sink behind an inverter"
   }
 
   foreach sink $sinks {
@@ -92,7 +94,6 @@ if {$experiment in {tree inverter}} {
     odb::dbNet_destroy $net
   }
 
-  # the copy takes the second half, an inverter beside each half where needed
   set half [expr {[llength $sinks] / 2}]
   set groups [list [list $output [lrange $sinks 0 $half-1]] \
                    [list [make_copy $block $inst] [lrange $sinks $half end]]]
@@ -113,8 +114,27 @@ if {$experiment in {tree inverter}} {
       $iterm connect [expr {$inverted ? $inverted_net : $net}]
     }
   }
-  puts "experiment: copy of $::env(REGISTER), [llength $sinks] sinks ($inverted_count inverted),\
+  puts "experiment: copy of [$inst getName], [llength $sinks] sinks ($inverted_count inverted),\
     [llength $tree] buffers and inverters removed, $count inverters added"
+}
+
+if {$experiment in {tree inverter}} {
+  split_sinks $block $inst $experiment
+}
+
+# one copy each of the registers listed in a file, one name a line
+if {$experiment eq "several"} {
+  set file [open $::env(REGISTERS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no instance $name"
+    }
+    split_sinks $block $inst $experiment
+  }
+  puts "experiment: [llength $names] registers copied"
 }
 
 if {$experiment eq "stitch"} {
