@@ -29,7 +29,8 @@ proc make_copy {block inst} {
 }
 
 # copy with the buffer tree kept
-# The loads of the register's own net are split in two halves, the copy taking the second.
+# The loads of the register's own net are split in two halves, the copy taking the second
+# unless LOADS says first.
 if {$experiment eq "copy"} {
   set loads {}
   foreach iterm [$output getITerms] {
@@ -41,7 +42,12 @@ if {$experiment eq "copy"} {
     error "$::env(REGISTER) drives [llength $loads] loads, too few to split"
   }
   set net [make_copy $block $inst]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set half [expr {[llength $loads] / 2}]
+  if {[info exists ::env(LOADS)] && $::env(LOADS) eq "first"} {
+    set moved [lrange $loads 0 $half-1]
+  } else {
+    set moved [lrange $loads $half end]
+  }
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect $net
