@@ -1,5 +1,5 @@
 equiv: why equiv and rtl fail after the clone step
-=================================================
+==================================================
 
 On r4's placement, as on r3's routed block, equiv leaves 627 of 31,269
 registers' next states unproved behind 37 copies without a partner, and rtl
@@ -9,12 +9,13 @@ step, had passed rtl. The clone step's edits were therefore made one at a
 time on r4's databases, to find which of them the checks cannot follow.
 
 Most copies pass both checks. equiv fails only behind copies of registers
-that hold a constant in their lane, and rtl behind a single exact copy of a
-register that changes, a bit of a group queue's launch pointer
-(``group_launch``) when the copy drives the pointer's own next state. Such a
-copy also costs rtl the pairing of the other copies. Where the proof passes,
-rtl's random runs still differ behind a copy of the intake register, which
-has no reset.
+that hold a constant in their lane. rtl fails behind a single exact copy of
+a register that changes, such as a bit of a group queue's launch pointer
+(``group_launch``) when the copy drives the pointer's own next state, and
+copies of other registers with a reset do the same. Such a copy also costs
+rtl the pairing of the other copies. Where the proof passes, rtl's random
+runs still differ behind a copy of the intake register, which the reset does
+not reach.
 
 Method
 ------
@@ -169,6 +170,35 @@ a reset (no ``$_SDFF`` in the name).
        loads, the copy reaching its own D)
      - all proved
      - proved
+   * - e20
+     - floorplan, ``several`` for e11's registers but the four
+       ``group_launch`` bits and ``g_lane[1].stage1[265]`` (237)
+     - all 30,342 proved
+     - 12,388 of 30,014
+   * - e21
+     - as e20 without ``push_entry[0]`` to ``[43]`` (193)
+     - all proved
+     - 10,629 of 30,016
+   * - e22
+     - floorplan, ``several`` for the first 27 of the 54 registers with a
+       reset in e20 (level 1 and level 2 up to ``store_slot``)
+     - all proved
+     - proved, but 2 differences in the random runs
+   * - e23
+     - floorplan, ``several`` for the other 27 (level 2's ``vertical_read``,
+       level 3, the FIFOs' ``third_index``, the pack queues' ``read_index``)
+     - all proved
+     - 3,072 of 30,028
+   * - e24
+     - floorplan, ``several`` for the first 14 of e23's registers (level 2's
+       ``vertical_read``, level 3's issue and launch control)
+     - all proved
+     - 2,599 of 30,034
+   * - e25
+     - floorplan, ``several`` for the other 13 (level 3's seam slots and
+       ``vertical_read``, ``third_index``, ``read_index``)
+     - all proved
+     - 2,261 of 30,034
 
 e8 reads exactly the figures of r4's placement, so the clone step alone, on
 the global placement, reproduces both failures, and the repair after it and
@@ -220,19 +250,24 @@ rtl pairs in e1 lose their partners, and 2,088 next states follow:
            note: 11 registers of the RTL have no partner: u_level23.u_level2.group_launch[0], u_level23.u_level3.group_write[0], u_level23.u_level2.group_launch[1], u_level23.u_level2.g_lane[1].issue[139], u_level23.u_level3.group_write[1] and 6 more
            note: 17 registers of the final netlist have no partner: _232917_, _232918_, _232919_, _232920_, _232921_ and 12 more
 
-Level 3's ``group_write`` and the 6 unnamed netlist registers lose their
-partners in e12 and e18 alike, although e12 copies nothing of level 3, and
-e12 also takes the level-2 seam's ``store_half``, ``load_pick_half`` and
-``read_column_1``. What sets ``group_launch`` apart from the other counters
-was not found. signoff's code shows that rtl, unlike equiv, searches for
-state registers that synthesis may have recoded, and that it keeps its
-pairing of copies by behaviour only if no such register then differs. That
-fits the spread: with the clone step's copies of ``group_launch`` included,
-nearly every copy goes without a partner (1,149 of 1,186 on r4, and 239 of
-242 in e11), while e13, whose 184 copies include no register with a reset,
-has all its copies paired. This is a weakness of the check, since the copy
-has the original's D and clock and holds the same value whenever
-``scan_en`` is low.
+In every run where rtl fails (e8, e10 to e12, e18, e20, e21, e23 to e25) the
+6 unnamed netlist registers and level 3's ``group_write`` lose their
+partners, and every run that passes pairs them, although e12 copies nothing
+of level 3. Copies of registers without a reset never broke the proof (e13,
+184 copies). Of the 54 registers with a reset that e20 copies besides
+``group_launch``, one half broke it (e23) and the other did not (e22), and
+both quarters of the first half broke it again (e24, e25), so
+``group_launch`` is not the only such register. Which others are was not
+narrowed further, and what sets them apart from ``read_index[3]`` and
+``vertical_read[3]`` was not found.
+
+signoff's code shows that rtl, unlike equiv, searches for state registers
+that synthesis may have recoded or renamed, and that it keeps its pairing of
+copies by behaviour only if no such register then differs. That fits the
+spread, as nearly every copy goes without a partner once one such copy is in
+(1,149 of 1,186 on r4, 239 of 242 in e11). This is a weakness of the check,
+since each copy has the original's D and clock and holds the same value
+whenever ``scan_en`` is low.
 
 Cause in rtl's random runs
 --------------------------
@@ -252,8 +287,11 @@ bits, and a single one fails the same way (e16):
 gate and never reset, and the LL1 FIFO's ``pop_data`` takes it while the FIFO
 is empty. The copy starts from a value of its own, while the RTL register
 follows the original, so ``pop_data`` differs until the first beat loads
-both. In the RTL that value is X. r4 does not show this, because its proof
-fails first, but it would remain once the copies pair.
+both. In the RTL that value is X. e22, which copies ``push_entry[45]`` and
+``[46]`` among others, differs the same way at ``pop_data[45]`` and
+``[46]``. Synthesis mapped those two bits with a synchronous reset, which
+acts only through the same gated clock. r4 does not show this, because its
+proof fails first, but it would remain once the copies pair.
 
 Not checked
 -----------
@@ -261,6 +299,7 @@ Not checked
 Which registers exactly carry the constant lane fields was read from the RTL
 for r4's record and not checked again. The number of copies for each
 register was not varied apart from e8 against e10, placement only in e7 and
-e8, and ``place_post.tcl``'s port buffers were not applied. Of the clone
-step's other copies, only those of e2, e9, e17 and e19 were tried alone, so
-``group_launch`` may not be the only register whose copy breaks rtl.
+e8, and ``place_post.tcl``'s port buffers were not applied. The registers
+with a reset whose copies break rtl were narrowed to two sets of 14 and 13
+(e24, e25) and no further, and e22's random differences were not isolated
+to single copies.
