@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile eco eco-stage eco-clock eco-route reports picture
+.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff hold-profile leaf-latency eco eco-stage eco-clock eco-route reports picture
 
 synth:
 	$(ORFS) synth
@@ -85,6 +85,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))dft.mk
 hold-profile:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_profile.tcl RUN_LOG_NAME_STEM=hold_profile \
 		HOLD_DB=$(abspath $(or $(HOLD_DB),$(FLOW_RESULTS)/4_cts.odb)) HOLD_SDC=$(CURDIR)/constraints/dwt_func.sdc
+
+# clock arrival at gated and free registers, and the skew of scan-shift paths, on a database with a built tree
+leaf-latency:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/leaf_latency.tcl RUN_LOG_NAME_STEM=leaf_latency \
+		LATENCY_DB=$(abspath $(or $(LATENCY_DB),$(FLOW_RESULTS)/4_cts.odb)) LATENCY_SDC=$(CURDIR)/constraints/dwt_func.sdc
 
 # ECO on the routed block (flow/eco.tcl) with the sign-off's extracted parasitics, as the eco variant:
 # its 6_1_fill.odb goes on through the flow's final report and GDS, and signoff judges it with -D variant=eco
