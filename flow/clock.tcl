@@ -173,6 +173,8 @@ foreach entry $::memory_clocks {
     [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before timing repair, which the CTS step itself skips.
 set ::clock_tree_built 1
