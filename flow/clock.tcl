@@ -173,6 +173,7 @@ foreach entry $::memory_clocks {
     [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
