@@ -16,4 +16,6 @@ r1's block, and ``r2.rst`` run r2 with the repairs before detailed routing,
 its sign-off and the ECO for its unclocked clock gate. ``p1.rst`` records
 the level-1 select change tried at placement on branch ``issue2-stages``,
 not merged (the branch did not land with the repository), ``r3.rst`` run r3 from the tree step, and ``r4.rst`` run r4, the whole
-flow again with setup repaired at placement.
+flow again with setup repaired at placement, and ``clock.rst`` the tree step
+on r4's placement with the scan chains stitched again and the clock gates
+balanced (runs clock-ck1 and clock-ck2).

@@ -42,3 +42,6 @@ r4-grt,7e51d4b (RTL of 59960f0),global route with repair,-14.9,,,0,,,,no overflo
 r4-pre,955779b from r4's global route,repairs before detailed route with hold to 16 ps,15.3,,14.6,,,,,first try at 6f077a6 crashed in repair_delay_cells after 25 min (freed path ends); hold repair from 6181 endpoints under 16 ps (+1.7% area); port registers within 35 ps
 r4-route,955779b from r4's global route (RTL of 59960f0),repairs before detailed route and detailed route,15.3,,14.6,0,0,,,detailed route 2 h 41 min at 12 threads with 48.9 GB peak (40 GB swap file added by hand); 885038 um; no violations after the eighth pass; fill and GDS by make finish
 r4-timing,337c760 on r4's routed block (flow of 955779b),signoff --only slack and clocks,-10.5,-0.036,,,0,,,slack: hold met at every corner in both modes; setup at SS misses at 4 endpoints from the LL1 FIFO's fourth_index[2] (global route had read +15.3 ps); clocks passes every item (it failed only on r3's pending row, removed)
+clock-ck1,77ff259 on r4's placement (RTL of 59960f0),clock tree with repair (chains stitched again after the tree),-12.7,-0.017,9.7,,,,,hold repair from 5968 endpoints under 10 ps: 2396 insertions and 5488 delay cells (+1.7% design area; r4's 7652 insertions were 19254 cells); shift paths leaving their leaf 4075 (r4: 25455); make scan-shift passes; setup miss at the slot-pipe gate 1 enable as on r4 (-9.0 ps read the same way)
+clock-ck2,53ceebd on r4's placement (RTL of 59960f0),clock tree with repair (gates balanced and chains stitched again),-17.8,-0.018,9.0,,,,,294 balance buffers; gated minus free registers +4.8 ps at SS (r4: -27.3); port registers within 17 ps of the mean; hold repair from 6181 endpoints: 1556 insertions and 5801 delay cells (+1.8%); make scan-shift passes; setup miss only at the slot-pipe gate 1 enable
+clock-ck3,53ceebd with a branch step of 30 um on r4's placement (RTL of 59960f0),clock tree with repair (gates balanced and chains stitched again),-18.2,-0.018,9.2,,,,,not adopted: 1499 insertions and 5376 delay cells (ck2: 5801) for 103817 um of scan wire (ck2: 96907)

@@ -181,6 +181,7 @@ Verilog, KLayout and Python 3.
 | `make eco-clock` | the ECO variant `eco` for clock gates that the tree builder left without a clock: each goes on its nearest gate's clock net (`flow/eco_clock.tcl`), then `make eco-route` |
 | `make eco` | the ECO stage on the routed block as the flow variant `eco`: buffer trees for nets over the slew limit, a leaf buffer for late port registers, far leaf clock buffers moved, input buffers moved beside their pins, hold and setup repair with the sign-off's extractions (`flow/eco.tcl`), then `make eco-route` (`flow/eco_route.tcl`: detailed route, fill, final report and GDS, with `ECO_NO_ACCESS` naming cells whose pins the incremental router stops at); `signoff run signoff/dwt.toml -D variant=eco` judges it |
 | `make hold-profile` | hold misses of a database with a built tree, by endpoint kind, with the worst path of each |
+| `make leaf-latency` | clock arrival at gated and free registers, each gate's lead over its registers, scan-shift paths by clock branch and hold endpoints under the margin by kind, on a database with a built tree (`LATENCY_DB`) |
 | `make picture` | the routed layout as a small PNG (`runs/layout.png`), scaled from the routing view that the flow's final report saves |
 | `make scan-shift`, `reset-x`, `vt-share`, `steering-fanout`, `stage-spread`, `floorplan-check` | the project's own checks, each on the placed database by default |
 
