@@ -2,7 +2,8 @@
 # free registers with its estimate of each gate's branch, which r4's tree missed by -69 to
 # +16 ps: the gated registers were clocked 27.3 ps ahead of the free ones on average at SS.
 # Each gate whose registers come more than `tolerance` ps ahead of the free registers' mean
-# gets buffers in front of its clock pin, one more in each round while it stays early.
+# gets buffers in front of its clock pin, one more in each round while it stays early. The
+# mean clock arrival, and with it every port budget, moved 30 ps later on r4's placement.
 proc balance_gates {tolerance rounds} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

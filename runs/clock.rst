@@ -157,10 +157,13 @@ WNS, for 6,910 um more scan wire. The step stays at 10 um.
 Not done and not checked
 ------------------------
 
-* The gates were not moved to their registers. Half lie within 2.2 um of
-  their registers' centre (p90 15.8 um); the farthest are the slot-pipe and
-  seam gates with 180 to 1,000 registers, whose lead follows the depth of
-  their own branch (register count and lead correlate at 0.88).
+* No gate placement is added. The tree builder moves the gates itself: at
+  placement a gate lay a median 21.1 um from its registers' centre (p90
+  46.8, max 123.4 um), after the tree 2.2 um (p90 15.8, max 41.7 um).
+  Moving each gate to that centre before the tree (run ck4, tree only)
+  left every gate where r4's tree had put it, and the balance read as in
+  ck2. A gate's lead over its registers follows the depth of its own branch
+  (register count and lead correlate at 0.88), which the balance covers.
 * Setup is worse after the step than on r4, by 3.7 ps (ck1) and 8.8 ps
   (ck2) of WNS at the same gate enable, with fewer failing endpoints. The
   stage before detailed routing repairs setup to 15 ps, and r4 passed it at
