@@ -27,9 +27,10 @@ ps for the largest slot-pipe gates.
 That offset was not what cost the most hold cells. The scan chains are
 stitched by location before the tree exists, and 29,272 of the 31,147 clk
 flops lie behind a gate, so 22,592 shift paths joined two clock branches.
-Registers in different branches share their clock path only near the
-root, so the 5% derates act on most of it, against a QN-to-SI path of about
-60 ps at SS. Before repair the misses were:
+Registers in different branches share only the top of their clock path
+(about 230 ps of some 520 ps at SS in the data path shown below), so the 5%
+derates act on the rest, against a QN-to-SI path of about 60 ps. Before
+repair the misses were:
 
 .. list-table:: hold endpoints under 10 ps before repair, r4's tree (run ck0)
    :header-rows: 1
@@ -45,7 +46,10 @@ root, so the 5% derates act on most of it, against a QN-to-SI path of about
      - -11.5 ps
    * - scan input, same leaf
      - 0
-     -
+     - none
+   * - scan input, from a port
+     - 1
+     - -16.5 ps
    * - data input
      - 4,109
      - -44.9 ps
