@@ -122,7 +122,11 @@ now lie within -9.8 and +19.3 ps of the free mean.
      - 35,105 um2 (+5.9%)
      - 33,700 um2 (+1.7%)
      - 33,762 um2 (+1.8%)
-   * - setup WNS / TNS at SS after the step
+   * - setup WNS at the end of the step's repair (its log)
+     - -3.1 ps
+     - -8.1 ps
+     - -9.9 ps
+   * - setup WNS / TNS at SS after the step (read again)
      - -9.0 ps / -13.4 ps (4 endpoints)
      - -12.7 ps / -17.3 ps (3)
      - -17.8 ps / -17.8 ps (1)
@@ -152,11 +156,56 @@ input budget counts from the mean clock arrival, which the balance moved
     ck1   531.1  clock network delay (input)   300.8  clock network delay (gate)   -12.7 slack
     ck2   563.1  clock network delay (input)   324.8  clock network delay (gate)   -17.8 slack
 
+Global route with its repair (``do-5_1_grt``, 4 threads) was run on both
+trees, against r4's at 12 threads. Setup is the repair's own final figure,
+at one endpoint in each run, the slot-pipe gate 1 enable:
+
+.. list-table:: global route on the trees above
+   :header-rows: 1
+
+   * - figure
+     - r4
+     - ck1
+     - ck2
+   * - wirelength, overflow
+     - 1,152,367 um, 0
+     - 1,154,373 um, 0
+     - 1,156,699 um, 0
+   * - vias
+     - 1,395,557
+     - 1,307,542
+     - 1,312,467
+   * - setup WNS after repair
+     - -14.9 ps
+     - -19.6 ps
+     - -19.1 ps
+   * - hold endpoints under 10 ps, then insertions
+     - 1,144, 1,044
+     - 325, 307
+     - 224, 229
+   * - hold cells in the database
+     - 20,298
+     - 5,794
+     - 6,030
+   * - step time
+     - 27 min (12 threads)
+     - 27 min
+     - 26 min
+
+At global route the longer chains cost 0.2% (ck1) and 0.4% (ck2) more
+wire, and the missing hold cells leave 6% fewer vias.
+
 A branch step of 30 um in place of 10, with the balance (run ck3), took
 the shift paths into another branch from 1,417 to 882 and the hold
 endpoints before repair from 6,181 to 5,649. Repair then made 1,499
 insertions with 5,376 delay cells (425 fewer than ck2) at -18.2 ps of setup
 WNS, for 6,910 um more scan wire. The step stays at 10 um.
+
+A balance in both directions was tried as well (tree step only, not
+kept): every gate and free leaf brought to within -10 and +20 ps of the
+mean arrival of all registers, a late one by taking its input a tree level
+up. The upper nets took the extra loads and slowed, and after seven rounds
+the branches spread from -67.8 to +296.4 ps; the run was stopped.
 
 Not done and not checked
 ------------------------
@@ -168,12 +217,14 @@ Not done and not checked
   left every gate where r4's tree had put it, and the balance read as in
   ck2. A gate's lead over its registers follows the depth of its own branch
   (register count and lead correlate at 0.88), which the balance covers.
-* Setup is worse after the step than on r4, by 3.7 ps (ck1) and 8.8 ps
-  (ck2) of WNS at the same gate enable, with fewer failing endpoints. The
-  stage before detailed routing repairs setup to 15 ps, and r4 passed it at
-  +15.3 ps; that stage was not run on these trees.
-* Global route, detailed route and the sign-off were not run, so neither the
-  extra 41,080 um of scan wire nor the 294 balance buffers have been routed.
+* Setup is worse than on r4 at one endpoint, the slot-pipe gate 1 enable:
+  by 3.7 ps (ck1) and 8.8 ps (ck2) after the tree step, and by 4.7 and
+  4.2 ps at global route. The stage before detailed routing repairs setup
+  to 15 ps, and r4 passed it at +15.3 ps; that stage was not run on these
+  trees.
+* Detailed route and the sign-off were not run. ``signoff run --early`` on
+  ck2's tree-step database passes lock, placement (taps), exceptions,
+  constrained and sdc (SIGNOFF PARTIAL).
 * Equivalence was not run on the restitched chains; only their SI pins and
   the chain ends changed.
 * The remaining misses before repair are mostly data inputs (3,865 in ck1)

@@ -45,3 +45,5 @@ r4-timing,337c760 on r4's routed block (flow of 955779b),signoff --only slack an
 clock-ck1,77ff259 on r4's placement (RTL of 59960f0),clock tree with repair (chains stitched again after the tree),-12.7,-0.017,9.7,,,,,hold repair from 5968 endpoints under 10 ps: 2396 insertions and 5488 delay cells (+1.7% design area; r4's 7652 insertions were 19254 cells); shift paths leaving their leaf 4075 (r4: 25455); make scan-shift passes; setup miss at the slot-pipe gate 1 enable as on r4 (-9.0 ps read the same way)
 clock-ck2,53ceebd on r4's placement (RTL of 59960f0),clock tree with repair (gates balanced and chains stitched again),-17.8,-0.018,9.0,,,,,294 balance buffers; gated minus free registers +4.8 ps at SS (r4: -27.3); port registers within 17 ps of the mean; hold repair from 6181 endpoints: 1556 insertions and 5801 delay cells (+1.8%); make scan-shift passes; setup miss only at the slot-pipe gate 1 enable
 clock-ck3,53ceebd with a branch step of 30 um on r4's placement (RTL of 59960f0),clock tree with repair (gates balanced and chains stitched again),-18.2,-0.018,9.2,,,,,not adopted: 1499 insertions and 5376 delay cells (ck2: 5801) for 103817 um of scan wire (ck2: 96907)
+clock-ck1-grt,77ff259 from clock-ck1's tree,global route with repair,-19.6,,10.0,0,,,,1154373 um (r4: 1152367); hold repair from 325 endpoints: 307 buffers (r4: 1044); 5794 hold cells in all (r4: 20298); setup miss at the slot-pipe gate 1 enable as on r4
+clock-ck2-grt,53ceebd from clock-ck2's tree,global route with repair,-19.1,,10.0,0,,,,1156699 um; hold repair from 224 endpoints: 229 buffers; 6030 hold cells in all; setup miss at the slot-pipe gate 1 enable as on r4
