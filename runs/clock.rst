@@ -8,11 +8,11 @@ tree), with the chains stitched again (ck1) and with the gates balanced as
 well (ck2). Each run called the platform flow's ``do-cts`` target in a
 variant of its own, because ``make cts`` on a copied placement wants to
 build the placement again from synthesis. Runs ck1 and ck2 were made twice,
-first without timing repair (``CLOCK_PROFILE_ONLY=1``). Figures come from ``make leaf-latency`` (new),
-which reads a database with the functional constraints, ``scan_en`` free as in
-the tree step and placement parasitics: clock arrival at the registers at SS
-(late) and FF (early), and hold endpoints under the step's 10 ps margin at
-either corner, by kind.
+first without timing repair (``CLOCK_PROFILE_ONLY=1``). Figures come from
+``make leaf-latency`` (new), which reads a database with the functional
+constraints, ``scan_en`` free as in the tree step and placement parasitics:
+clock arrival at the registers at SS (late) and FF (early), and hold
+endpoints under the step's 10 ps margin at either corner, by kind.
 
 Cause
 -----
@@ -80,8 +80,8 @@ simulation passes on each.
 
 Ahead of the chains, ``flow/clock_balance.tcl`` puts a BUFx4 in front of
 each gate whose registers come more than 10 ps ahead of the free registers'
-mean at SS, one round at a time. Five rounds took 294 buffers, and every gate's registers
-now lie within -9.8 and +19.3 ps of the free mean.
+mean at SS, one round at a time. Five rounds took 294 buffers, and every
+gate's registers now lie within -9.8 and +19.3 ps of the free mean.
 
 .. list-table:: tree step on r4's placement
    :header-rows: 1
@@ -216,7 +216,8 @@ Not done and not checked
   Moving each gate to that centre before the tree (run ck4, tree only)
   left every gate where r4's tree had put it, and the balance read as in
   ck2. A gate's lead over its registers follows the depth of its own branch
-  (register count and lead correlate at 0.88), which the balance covers.
+  (register count and lead correlate at 0.88), which moving the gate does
+  not change.
 * Setup is worse than on r4 at one endpoint, the slot-pipe gate 1 enable:
   by 3.7 ps (ck1) and 8.8 ps (ck2) after the tree step, and by 4.7 and
   4.2 ps at global route. The stage before detailed routing repairs setup
@@ -225,7 +226,7 @@ Not done and not checked
 * Detailed route and the sign-off were not run. ``signoff run --early`` on
   ck2's tree-step database passes lock, placement (taps), exceptions,
   constrained and sdc (SIGNOFF PARTIAL).
-* Equivalence was not run on the restitched chains; only their SI pins and
-  the chain ends changed.
+* Equivalence was not run on the restitched chains, whose only change is
+  the net at each scan input.
 * The remaining misses before repair are mostly data inputs (3,865 in ck1)
   and memory inputs (845), which the chains do not touch.
