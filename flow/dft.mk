@@ -5,7 +5,7 @@ DFT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 DFT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: scan-chains scan-sim scan-shift reset-x vt-share steering-fanout
+.PHONY: scan-chains scan-sim scan-shift reset-x vt-share steering-fanout clone-check
 
 # scan shift on the netlist of the stitched database
 SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
@@ -61,3 +61,8 @@ vt-share:
 steering-fanout:
 	$(DFT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/steering_fanout.tcl RUN_LOG_NAME_STEM=steering_fanout \
 		STEERING_DB=$(abspath $(or $(STEERING_DB),$(FLOW_RESULTS)/3_place.odb))
+
+# every register copy's D, clock and scan enable come from its original's sources, through buffers
+clone-check:
+	$(DFT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clone_check.tcl RUN_LOG_NAME_STEM=clone_check \
+		CLONE_DB=$(abspath $(or $(CLONE_DB),$(FLOW_RESULTS)/3_place.odb))

@@ -98,7 +98,8 @@ project-checks:
 	status=0; \
 	for check in "stage-spread SPREAD_DB=$(CHECK_FINAL) SPREAD_SPEF=$(SPREAD_SPEF)" \
 	    "floorplan-check CHECK_DB=$(CHECK_FINAL)" "vt-share VT_SHARE_DB=$(CHECK_FINAL)" \
-	    "steering-fanout STEERING_DB=$(CHECK_FINAL)" "scan-shift SCAN_DB=$(CHECK_FINAL)" reset-x; do \
+	    "steering-fanout STEERING_DB=$(CHECK_FINAL)" "clone-check CLONE_DB=$(CHECK_FINAL)" \
+	    "scan-shift SCAN_DB=$(CHECK_FINAL)" reset-x; do \
 	  $(MAKE) --no-print-directory $$check || { echo "project check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
