@@ -1,7 +1,7 @@
 # Hold misses of a database with a built tree, by endpoint kind, at each corner: memory pins,
 # scan inputs, data inputs, clock-gate enables and ports. For each kind it prints the count,
 # the worst slack and the worst path's clock arrivals, so the cause (skew or a short path)
-# can be read. Run from make hold-profile; it exits 1 if it reads no path at all.
+# can be read. Run from make hold-profile; a database without a hold miss prints a line that says so.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_DB)
