@@ -17,7 +17,9 @@ place_repair_report before
 # The detailed placement ran estimate_parasitics last, with nothing edited since, so the
 # resizer starts on a consistent state.
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+source [file join [file dirname [info script]] stage_margin.tcl]
 detailed_placement
 check_placement
 estimate_parasitics -placement
+source [file join [file dirname [info script]] power_recover.tcl]
 place_repair_report after

@@ -47,3 +47,6 @@ clock-ck2,53ceebd on r4's placement (RTL of 59960f0),clock tree with repair (gat
 clock-ck3,53ceebd with a branch step of 30 um on r4's placement (RTL of 59960f0),clock tree with repair (gates balanced and chains stitched again),-18.2,-0.018,9.2,,,,,not adopted: 1499 insertions and 5376 delay cells (ck2: 5801) for 103817 um of scan wire (ck2: 96907)
 clock-ck1-grt,77ff259 from clock-ck1's tree,global route with repair,-19.6,,10.0,0,,,,1154373 um (r4: 1152367); hold repair from 325 endpoints: 307 buffers (r4: 1044); 5794 hold cells in all (r4: 20298); setup miss at the slot-pipe gate 1 enable as on r4
 clock-ck2-grt,53ceebd from clock-ck2's tree,global route with repair,-19.1,,10.0,0,,,,1156699 um; hold repair from 224 endpoints: 229 buffers; 6030 hold cells in all; setup miss at the slot-pipe gate 1 enable as on r4
+r5-place,8f62aa4 (RTL of 8e3f824: selects a stage earlier and fixed lane fields),placement,-2.4,-0.006,,,,,134791,synthesis 134791 cells; 1110 copies of 239 registers; -107.8 ps before the placement's repair; stage spread 138.6 ps; signoff equiv passes every item at the placement and rtl leaves 13029 of 30633 next states (runs/spread.rst)
+r5f-place,34a6fed (r5 and the LL1 FIFO read selects from registers),placement,0.1,0,,,,,,1137 copies of 244 registers; -93.7 ps before the placement's repair; stage spread 186.9 ps (p14 57.0 and p25 70.1 ps)
+r5f-spread,f164a8e's stage_margin.tcl and power_recover.tcl on r5f's placement,placement,2.1,0,,,,,,floor of 110 ps on level-1 stage inputs (6 threshold swaps) and 7461 cells one threshold up; leakage at SS 2.50 to 2.27 mW; stage spread 70.0 ps (PASS)
