@@ -92,6 +92,7 @@ module dwt_lane_column (
   logic [23:0] p07_word_d2;
 
   dwt_level1_pkg::partial_t p08_step3;
+  logic [2:0]  p08_d2_pick;
   logic [23:0] p08_step4_x;
   logic [23:0] p08_s1;
   logic [23:0] p08_d1;
@@ -167,7 +168,7 @@ module dwt_lane_column (
   // registered, with the filter of the open tile. The first beat of a tile has
   // no previous pair, so its step 1 result is never used. A tail pair mirrors
   // the next even sample, so the previous one counts twice here and its own
-  // is zeroed in the next stage.
+  // is zeroed as it is registered.
   assign step1_previous = 25'($signed(widen(previous_even, tile_filter97))) << slot.column_tail1;
 
   dwt_lift_front #(
@@ -182,7 +183,7 @@ module dwt_lane_column (
   );
 
   always_ff @(posedge stage_clock[1]) begin
-    p01_even <= even_sample;
+    p01_even <= slot.column_tail1 ? 16'd0 : even_sample;
     p01_odd <= odd_sample;
     if (slot.column_update) begin
       p01_last_even <= even_sample;
@@ -195,15 +196,17 @@ module dwt_lane_column (
     p01_word_d2 <= previous_word[column_bank].d2;
   end
 
-  // step 1, d1 = odd + alpha (even + next even)
-  assign step1_even = p01_slot.column_tail1 ? 24'd0 : widen(p01_even, p01_slot.filter97);
+  // Step 1, d1 = odd + alpha (even + next even). The tile's filter bit stands
+  // in for the stage's own copy, which it equals whenever a pair is in the
+  // stage, because it loads the port bit at the edge that starts a tile.
+  assign step1_even = widen(p01_even, tile_filter97);
 
   dwt_lift_front #(
     .CONSTANT_97(dwt_pkg::ALPHA_97),
     .CONSTANT_53(dwt_pkg::ALPHA_53),
     .HALF(1'b0)
   ) u_step1_own (
-    .filter97(p01_slot.filter97),
+    .filter97(tile_filter97),
     .value(25'($signed(step1_even))),
     .addend(p01_partial),
     .vector(),
@@ -324,8 +327,13 @@ module dwt_lane_column (
     .result(step3_partial)
   );
 
+  // The step 4 operand is decoded against the pair ahead as the pair enters
+  // stage 8, where that pair still stands: restore, forward, then history.
   always_ff @(posedge stage_clock[8]) begin
     p08_step3 <= step3_partial;
+    p08_d2_pick[2] <= p07_slot.column_restore;
+    p08_d2_pick[1] <= !p07_slot.column_restore && p08_slot.column_update;
+    p08_d2_pick[0] <= !p07_slot.column_restore && !p08_slot.column_update;
     p08_step4_x <= p07_step4_x;
     p08_s1 <= p07_s1;
     p08_d1 <= p07_d1;
@@ -339,7 +347,8 @@ module dwt_lane_column (
     .result(step3_result)
   );
 
-  assign previous_d2 = p08_slot.column_restore ? p08_word_d2 : p09_slot.column_update ? p09_d2 : p10_last_d2;
+  assign previous_d2 = ({24{p08_d2_pick[2]}} & p08_word_d2) | ({24{p08_d2_pick[1]}} & p09_d2)
+                     | ({24{p08_d2_pick[0]}} & p10_last_d2);
 
   assign step4_a = p08_slot.column_head2 ? step3_result : previous_d2;
 

@@ -1,5 +1,6 @@
 module dwt_lane_row (
   input  logic [28:1] stage_clock,
+  input  dwt_level1_pkg::slot_t p12_slot,
   input  dwt_level1_pkg::slot_t p13_slot,
   input  dwt_level1_pkg::slot_t p14_slot,
   input  dwt_level1_pkg::slot_t p15_slot,
@@ -26,6 +27,8 @@ module dwt_lane_row (
 
   localparam int LOW = dwt_level1_pkg::RESOLVED;
 
+  logic [5:0] p13_even_pick;
+
   logic [23:0] p14_even;
   logic [23:0] p14_odd;
   logic [23:0] p14_previous_even;
@@ -45,6 +48,7 @@ module dwt_lane_row (
   logic [23:0] p15_word_d1;
 
   dwt_level1_pkg::partial_t p16_step1;
+  logic [5:0] p16_d1_pick;
   logic [23:0] p16_previous_even;
   logic [23:0] p16_word_d1;
 
@@ -60,6 +64,7 @@ module dwt_lane_row (
   logic [23:0] p18_previous_even;
 
   dwt_level1_pkg::partial_t p19_step2;
+  logic [5:0] p19_s1_pick;
   logic [23:0] p19_step3_x;
 
   logic [23:0] p20_s1;
@@ -74,6 +79,7 @@ module dwt_lane_row (
   logic [23:0] p21_save_s1 [4];
 
   dwt_level1_pkg::partial_t p22_step3;
+  logic [5:0] p22_d2_pick;
   logic [23:0] p22_step4_x;
 
   logic [23:0] p23_d2;
@@ -126,15 +132,47 @@ module dwt_lane_row (
     return ahead.row_active && ahead.row_context == next.row_context;
   endfunction
 
+  // A stage holds its pair until the next one enters, so the pair ahead of one
+  // entering stage N stands in stage N as it enters. Each select against the
+  // pair ahead is therefore decoded a stage early and registered with the pair.
+  // The one-hot select is restore, forward, then history by row context.
+  function automatic logic [5:0] decode_pick(input dwt_level1_pkg::slot_t ahead, input dwt_level1_pkg::slot_t next);
+    if (next.row_restore)
+      return 6'b100000;
+    else if (same_row(ahead, next))
+      return 6'b010000;
+    else
+      return {2'b00, 4'b0001 << next.row_context};
+  endfunction
+
+  // Icarus Verilog takes no unpacked array argument, so the history comes as four values.
+  function automatic logic [23:0] pick(
+    input logic [5:0]  select,
+    input logic [23:0] restore,
+    input logic [23:0] forward,
+    input logic [23:0] history0,
+    input logic [23:0] history1,
+    input logic [23:0] history2,
+    input logic [23:0] history3
+  );
+    return ({24{select[5]}} & restore) | ({24{select[4]}} & forward)
+         | ({24{select[0]}} & history0) | ({24{select[1]}} & history1)
+         | ({24{select[2]}} & history2) | ({24{select[3]}} & history3);
+  endfunction
+
   function automatic logic [1:0][dwt_level1_pkg::PRODUCT-1:0] fraction_aligned(input logic [23:0] x);
     return {dwt_level1_pkg::PRODUCT'(0), dwt_level1_pkg::PRODUCT'(x) << dwt_pkg::CONST_FRACTION};
   endfunction
 
   // left-seam state for the first pair of a block, history of the row otherwise
-  assign previous_even = p13_slot.row_restore ? previous_word.even
-                       : same_row(p14_slot, p13_slot) ? p14_even : p15_last_even[p13_slot.row_context];
-  assign previous_odd = p13_slot.row_restore ? previous_word.odd
-                      : same_row(p14_slot, p13_slot) ? p14_odd : p15_last_odd[p13_slot.row_context];
+  always_ff @(posedge stage_clock[13]) begin
+    p13_even_pick <= decode_pick(p13_slot, p12_slot);
+  end
+
+  assign previous_even = pick(p13_even_pick, previous_word.even, p14_even,
+                              p15_last_even[0], p15_last_even[1], p15_last_even[2], p15_last_even[3]);
+  assign previous_odd = pick(p13_even_pick, previous_word.odd, p14_odd,
+                             p15_last_odd[0], p15_last_odd[1], p15_last_odd[2], p15_last_odd[3]);
   // a tail pair mirrors the even value, and its own is never used
   assign step1_b = p13_slot.row_tail1 ? previous_even : even;
 
@@ -191,6 +229,7 @@ module dwt_lane_row (
 
   always_ff @(posedge stage_clock[16]) begin
     p16_step1 <= step1_partial;
+    p16_d1_pick <= decode_pick(p16_slot, p15_slot);
     p16_previous_even <= p15_previous_even;
     p16_word_d1 <= p15_word_d1;
   end
@@ -201,8 +240,8 @@ module dwt_lane_row (
   );
 
   // a head pair takes its own d1, as in the column lane
-  assign previous_d1 = p16_slot.row_restore ? p16_word_d1
-                     : same_row(p17_slot, p16_slot) ? p17_d1 : p18_last_d1[p16_slot.row_context];
+  assign previous_d1 = pick(p16_d1_pick, p16_word_d1, p17_d1,
+                            p18_last_d1[0], p18_last_d1[1], p18_last_d1[2], p18_last_d1[3]);
   assign step2_a = p16_slot.row_head1 ? step1_result : previous_d1;
 
   always_ff @(posedge stage_clock[17]) begin
@@ -236,6 +275,7 @@ module dwt_lane_row (
 
   always_ff @(posedge stage_clock[19]) begin
     p19_step2 <= step2_partial;
+    p19_s1_pick <= decode_pick(p19_slot, p18_slot);
     p19_step3_x <= p18_step3_x;
   end
 
@@ -245,8 +285,8 @@ module dwt_lane_row (
   );
 
   // a tail pair mirrors s1, and its own s1 is never used
-  assign previous_s1 = p19_slot.row_restore ? p14_restore_s1[p19_slot.row_context]
-                     : same_row(p20_slot, p19_slot) ? p20_s1 : p21_last_s1[p19_slot.row_context];
+  assign previous_s1 = pick(p19_s1_pick, p14_restore_s1[p19_slot.row_context], p20_s1,
+                            p21_last_s1[0], p21_last_s1[1], p21_last_s1[2], p21_last_s1[3]);
   assign step3_b = p19_slot.row_tail2 ? previous_s1 : step2_result;
 
   always_ff @(posedge stage_clock[20]) begin
@@ -280,6 +320,7 @@ module dwt_lane_row (
 
   always_ff @(posedge stage_clock[22]) begin
     p22_step3 <= step3_partial;
+    p22_d2_pick <= decode_pick(p22_slot, p21_slot);
     p22_step4_x <= p21_step4_x;
   end
 
@@ -288,8 +329,8 @@ module dwt_lane_row (
     .result(step3_result)
   );
 
-  assign previous_d2 = p22_slot.row_restore ? p14_restore_d2[p22_slot.row_context]
-                     : same_row(p23_slot, p22_slot) ? p23_d2 : p24_last_d2[p22_slot.row_context];
+  assign previous_d2 = pick(p22_d2_pick, p14_restore_d2[p22_slot.row_context], p23_d2,
+                            p24_last_d2[0], p24_last_d2[1], p24_last_d2[2], p24_last_d2[3]);
   assign step4_a = p22_slot.row_head2 ? step3_result : previous_d2;
 
   always_ff @(posedge stage_clock[23]) begin

@@ -186,9 +186,10 @@ module dwt_level1 #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
+    .stage_clock(stage_clock),
     .p09_valid(p09_valid),
     .p09_slot(p09_slot),
-    .p13_slot(p13_slot),
+    .p12_slot(p12_slot),
     .p23_valid(p23_valid),
     .p23_slot(p23_slot),
     .prefetch_valid(prefetch_valid),
@@ -311,6 +312,7 @@ module dwt_level1 #(
   // horizontal lifting of the L row and the H row
   dwt_lane_row u_row_low (
     .stage_clock(stage_clock),
+    .p12_slot(p12_slot),
     .p13_slot(p13_slot),
     .p14_slot(p14_slot),
     .p15_slot(p15_slot),
@@ -335,6 +337,7 @@ module dwt_level1 #(
 
   dwt_lane_row u_row_high (
     .stage_clock(stage_clock),
+    .p12_slot(p12_slot),
     .p13_slot(p13_slot),
     .p14_slot(p14_slot),
     .p15_slot(p15_slot),

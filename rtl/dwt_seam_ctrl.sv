@@ -3,9 +3,10 @@ module dwt_seam_ctrl (
   input  logic rst_n,
   input  logic scan_mode,
 
+  input  logic [28:1] stage_clock,
   input  logic p09_valid,
   input  dwt_level1_pkg::slot_t p09_slot,
-  input  dwt_level1_pkg::slot_t p13_slot,
+  input  dwt_level1_pkg::slot_t p12_slot,
   input  logic p23_valid,
   input  dwt_level1_pkg::slot_t p23_slot,
 
@@ -35,7 +36,7 @@ module dwt_seam_ctrl (
 
   logic request_bank;
   logic row_save_bank;
-  logic restore_bank;
+  logic p13_restore_bank;
 
   // Rows of upper beats and the first bottom extension row go to bank 1, the
   // others to bank 0. Two restores of one bank are then two slots apart or
@@ -47,7 +48,12 @@ module dwt_seam_ctrl (
 
   assign request_bank = row_bank(p09_slot);
   assign row_save_bank = row_bank(p23_slot);
-  assign restore_bank = row_bank(p13_slot);
+
+  // The restore bank steers a whole word into both row lanes, so it is
+  // registered as the pair enters stage 13 instead of decoded there.
+  always_ff @(posedge stage_clock[13]) begin
+    p13_restore_bank <= row_bank(p12_slot);
+  end
 
   // bank b holds column words of quad columns with qc[0] = b, and left-seam words above them
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -261,7 +267,7 @@ module dwt_seam_ctrl (
     assign column_word_right[b] = prefetch_right;
   end
 
-  assign row_word_low = restore_bank ? g_bank[1].staging_low : g_bank[0].staging_low;
-  assign row_word_high = restore_bank ? g_bank[1].staging_high : g_bank[0].staging_high;
+  assign row_word_low = p13_restore_bank ? g_bank[1].staging_low : g_bank[0].staging_low;
+  assign row_word_high = p13_restore_bank ? g_bank[1].staging_high : g_bank[0].staging_high;
 
 endmodule
