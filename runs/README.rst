@@ -15,5 +15,6 @@ the rtl failure and its fix in synthesis, ``eco1.rst`` the ECO stage on
 r1's block, and ``r2.rst`` run r2 with the repairs before detailed routing,
 its sign-off and the ECO for its unclocked clock gate. ``p1.rst`` records
 the level-1 select change tried at placement on branch ``issue2-stages``,
-not merged (the branch did not land with the repository), ``r3.rst`` run r3 from the tree step, and ``r4.rst`` run r4, the whole
+not merged (the branch did not land with the repository), and the same
+change made again on main's RTL, ``r3.rst`` run r3 from the tree step, and ``r4.rst`` run r4, the whole
 flow again with setup repaired at placement.

@@ -208,6 +208,68 @@ The change is not merged into main. It moves level 1's low stages up, but
 the spread still misses 120 ps, placed setup is worse than on r2's
 placement (-112.8 against -85.9 ps), and a second synthesis of the same
 logic placed at -217.5 ps. Its commits were on branch ``issue2-stages``,
-which did not land with the repository: this record is all that remains
-of the change.
-Run r3 and main keep the RTL of 59960f0.
+which did not land with the repository. Run r3 and main keep the RTL of
+59960f0.
+
+On main's RTL
+-------------
+
+The change was made again from this record on main's RTL (that of 59960f0),
+in commit 3f34dbc on branch ``wip-stages``. The row lanes register their
+operand selects at stages 13, 16, 19 and 22 as the pair enters, decoded
+from the slot of the stage before and the slot that stands in the stage.
+Each select is one-hot over the restore value, the pair ahead and the
+history of the four row contexts, and the pick takes the values as separate
+arguments. At stages 19 and 22 the restore value is still read from the
+restore registers by the pair's own row context. The column lanes register
+the step-4 select one-hot at stage 8, the seam controller registers the
+restore bank as the pair enters stage 13, and stage 1 runs on
+``tile_filter97`` with the tail pair's even sample zeroed as stage 1
+registers it.
+
+At 3f34dbc ``make lint``, ``make vectors-check`` and ``make reset-x`` pass.
+``make bench`` passes its five runs, and each run's log equals that of main
+(86efbe1) apart from the simulator's wall and CPU times::
+
+    FIGURE l1_latency 28
+    FIGURE l1_latency_max 36
+    FIGURE tile256_cycles 16888
+    FIGURE lanes 4
+
+``signoff`` on lock, design, bench, coverage and mutants (two threads)
+passes all five::
+
+    PASS  coverage     3 of 3 items passed, 128 s
+    PASS  mutants      2 of 2 items passed, 954 s
+    SIGNOFF PARTIAL dwt (not signed off): 5 passed; not run: gatesim, size, ...
+
+Coverage reads 100% of 1,438 lines and 584 of 587 branches (99.5%). The
+mutants caught 30 of 30 over all modules and 17 of 20 in control logic,
+against main's 18 of 20. The three survivors are the three that the
+design review lists as unreachable by any legal input: the level-2 seam's
+write enable stuck at 1, entry 0 of the LL2 FIFO written without a push,
+and the inverted next valid of the LL2 FIFO.
+
+``make synth THREADS=2`` (``synth_stat.txt``):
+
+.. list-table:: synthesis
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flip-flops
+   * - main (r4)
+     - 138,560
+     - 30,042
+   * - 3f34dbc
+     - 138,322
+     - 30,094
+
+The new select registers are 55 flip-flops (24 in each row lane, 3 in each
+column lane and the restore bank), which synthesis keeps apart for each
+lane.
+
+Placement, ``make stage-spread``, the placed report, the floorplan check
+and every later stage were not run on 3f34dbc. Its stage spread is
+therefore not known, and p1's 128.3 ps was read before the placement's
+setup repair existed.
