@@ -126,6 +126,22 @@ module dwt_level_serial #(
     tag_t        tag;
   } control_t;
 
+  // fields fixed by the kind of lane
+  function automatic control_t lane_control(input control_t control, input bit has_column, input bit has_row);
+    control_t fixed;
+    fixed = control;
+    if (!has_row) begin
+      fixed.column_op = 1'b1;
+      fixed.slot = '0;
+      fixed.half = 1'b0;
+    end
+    if (!has_column) begin
+      fixed.column_op = 1'b0;
+      fixed.forward = 1'b0;
+    end
+    return fixed;
+  endfunction
+
   function automatic logic [8:0] level_size(input logic size512);
     if (LEVEL == 2) begin
       return size512 ? 9'd256 : 9'd128;
@@ -1258,6 +1274,17 @@ module dwt_level_serial #(
     stage9_t  stage9;
     stage10_t stage10;
 
+    stage1_t  stage1_held;
+    stage2_t  stage2_held;
+    stage3_t  stage3_held;
+    stage4_t  stage4_held;
+    stage5_t  stage5_held;
+    stage6_t  stage6_held;
+    stage7_t  stage7_held;
+    stage8_t  stage8_held;
+    stage9_t  stage9_held;
+    stage10_t stage10_held;
+
     stage1_t  stage1_next;
     stage2_t  stage2_next;
     stage3_t  stage3_next;
@@ -1569,43 +1596,78 @@ module dwt_level_serial #(
     end
 
     always_ff @(posedge stage_clock[1]) begin
-      stage1 <= stage1_next;
+      stage1_held <= stage1_next;
     end
 
     always_ff @(posedge stage_clock[2]) begin
-      stage2 <= stage2_next;
+      stage2_held <= stage2_next;
     end
 
     always_ff @(posedge stage_clock[3]) begin
-      stage3 <= stage3_next;
+      stage3_held <= stage3_next;
     end
 
     always_ff @(posedge stage_clock[4]) begin
-      stage4 <= stage4_next;
+      stage4_held <= stage4_next;
     end
 
     always_ff @(posedge stage_clock[5]) begin
-      stage5 <= stage5_next;
+      stage5_held <= stage5_next;
     end
 
     always_ff @(posedge stage_clock[6]) begin
-      stage6 <= stage6_next;
+      stage6_held <= stage6_next;
     end
 
     always_ff @(posedge stage_clock[7]) begin
-      stage7 <= stage7_next;
+      stage7_held <= stage7_next;
     end
 
     always_ff @(posedge stage_clock[8]) begin
-      stage8 <= stage8_next;
+      stage8_held <= stage8_next;
     end
 
     always_ff @(posedge stage_clock[9]) begin
-      stage9 <= stage9_next;
+      stage9_held <= stage9_next;
     end
 
     always_ff @(posedge stage_clock[10]) begin
-      stage10 <= stage10_next;
+      stage10_held <= stage10_next;
+    end
+
+    // Synthesis keeps a flip-flop whose input is constant, and a placed copy of one finds no
+    // partner in the equivalence check. The fields fixed in this lane are therefore replaced at
+    // every stage output, which leaves their flip-flops unread, so synthesis removes them.
+    always_comb begin
+      stage1 = stage1_held;
+      stage1.control = lane_control(stage1_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage2 = stage2_held;
+      stage2.control = lane_control(stage2_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage3 = stage3_held;
+      stage3.control = lane_control(stage3_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage4 = stage4_held;
+      stage4.control = lane_control(stage4_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage5 = stage5_held;
+      stage5.control = lane_control(stage5_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage6 = stage6_held;
+      stage6.control = lane_control(stage6_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage7 = stage7_held;
+      stage7.control = lane_control(stage7_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage8 = stage8_held;
+      stage8.control = lane_control(stage8_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage9 = stage9_held;
+      stage9.control = lane_control(stage9_held.control, HAS_COLUMN, HAS_ROW);
+
+      stage10 = stage10_held;
+      stage10.control = lane_control(stage10_held.control, HAS_COLUMN, HAS_ROW);
     end
 
     // column write-back
