@@ -30,16 +30,19 @@ module dwt_ll1_fifo #(
     return sum >= (INDEX + 1)'(ENTRIES) ? INDEX'(sum - (INDEX + 1)'(ENTRIES)) : INDEX'(sum);
   endfunction
 
+  function automatic logic [INDEX-2:0] next_row(input logic [INDEX-2:0] row);
+    return row == (INDEX - 1)'(HALF - 1) ? '0 : row + 1'b1;
+  endfunction
+
   logic [INDEX-1:0] write_index;
-  logic [INDEX-1:0] third_index;
-  logic [INDEX-1:0] fourth_index;
+  logic [INDEX-2:0] even_row;
+  logic [INDEX-2:0] odd_row;
+  logic             third_odd;
   logic [INDEX:0]   count;
   logic [INDEX:0]   credits_due;
   logic [1:0]       taken;
   logic [WIDTH-1:0] even_entry [HALF];
   logic [WIDTH-1:0] odd_entry [HALF];
-  logic [INDEX-1:0] even_index;
-  logic [INDEX-1:0] odd_index;
   logic [WIDTH-1:0] even_data;
   logic [WIDTH-1:0] odd_data;
   logic [WIDTH-1:0] third_data;
@@ -71,15 +74,15 @@ module dwt_ll1_fifo #(
   end
 
   // The two oldest entries are copied into output registers, so the reader sees no read
-  // multiplexer. Storage is read at the third and fourth entries from registered indices,
-  // one from the even entries and one from the odd, and a push that becomes one of the two
-  // oldest goes straight to an output register.
-  assign even_index = third_index[0] ? fourth_index : third_index;
-  assign odd_index = third_index[0] ? third_index : fourth_index;
-  assign even_data = even_entry[even_index[INDEX-1:1]];
-  assign odd_data = odd_entry[odd_index[INDEX-1:1]];
-  assign third_data = third_index[0] ? odd_data : even_data;
-  assign fourth_data = third_index[0] ? even_data : odd_data;
+  // multiplexer. Storage is read at the third and fourth entries, one from the even entries
+  // and one from the odd, and a push that becomes one of the two oldest goes straight to an
+  // output register. The row selects and the third entry's parity are registers, worked out a
+  // cycle ahead, so that no logic sits between them and the read multiplexers and the flow's
+  // register cloning can split their loads.
+  assign even_data = even_entry[even_row];
+  assign odd_data = odd_entry[odd_row];
+  assign third_data = third_odd ? odd_data : even_data;
+  assign fourth_data = third_odd ? even_data : odd_data;
   assign taken = pop && pop_valid ? (pop_next && next_valid ? 2'd2 : 2'd1) : 2'd0;
 
   // Everything that depends on the count is worked out from the register alone, and the
@@ -88,10 +91,8 @@ module dwt_ll1_fifo #(
   logic [INDEX:0]   count_up;
   logic [INDEX:0]   count_down;
   logic [INDEX:0]   count_down2;
-  logic [INDEX-1:0] third_step;
-  logic [INDEX-1:0] third_step2;
-  logic [INDEX-1:0] fourth_step;
-  logic [INDEX-1:0] fourth_step2;
+  logic [INDEX-2:0] even_step;
+  logic [INDEX-2:0] odd_step;
   logic [INDEX:0]   due_up;
   logic [INDEX:0]   due_down;
 
@@ -102,10 +103,8 @@ module dwt_ll1_fifo #(
   assign count_up = count + 1'b1;
   assign count_down = count - 1'b1;
   assign count_down2 = count - (INDEX + 1)'(2);
-  assign third_step = advance(third_index, 2'd1);
-  assign third_step2 = advance(third_index, 2'd2);
-  assign fourth_step = advance(fourth_index, 2'd1);
-  assign fourth_step2 = advance(fourth_index, 2'd2);
+  assign even_step = next_row(even_row);
+  assign odd_step = next_row(odd_row);
   assign due_up = credits_due + 1'b1;
   assign due_down = credits_due - 1'b1;
 
@@ -135,12 +134,15 @@ module dwt_ll1_fifo #(
   end
 
   // pointers
-  // the writer holds a credit for every push, so a full fifo is never pushed
+  // The fourth entry follows the third, so one pop moves the row on the third entry's side
+  // and flips the parity, and two pops move both rows. The writer holds a credit for every
+  // push, so a full fifo is never pushed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      third_index <= INDEX'(2);
-      fourth_index <= INDEX'(3);
+      even_row <= (INDEX - 1)'(1);
+      odd_row <= (INDEX - 1)'(1);
+      third_odd <= 1'b0;
       count <= '0;
       pop_valid <= 1'b0;
       next_valid <= 1'b0;
@@ -155,15 +157,19 @@ module dwt_ll1_fifo #(
           next_valid <= push ? count_above[0] : count_above[1];
         end
         2'd1: begin
-          third_index <= third_step;
-          fourth_index <= fourth_step;
+          if (third_odd) begin
+            odd_row <= odd_step;
+          end else begin
+            even_row <= even_step;
+          end
+          third_odd <= !third_odd;
           count <= push ? count : count_down;
           pop_valid <= push ? count_above[0] : count_above[1];
           next_valid <= push ? count_above[1] : count_above[2];
         end
         default: begin
-          third_index <= third_step2;
-          fourth_index <= fourth_step2;
+          even_row <= even_step;
+          odd_row <= odd_step;
           count <= push ? count_down : count_down2;
           pop_valid <= push ? count_above[1] : count_above[2];
           next_valid <= push ? count_above[2] : count_above[3];
