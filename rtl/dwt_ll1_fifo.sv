@@ -77,10 +77,19 @@ module dwt_ll1_fifo #(
   // multiplexer. Storage is read at the third and fourth entries, one from the even entries
   // and one from the odd, and a push that becomes one of the two oldest goes straight to an
   // output register. The row selects and the third entry's parity are registers, worked out a
-  // cycle ahead, so that no logic sits between them and the read multiplexers and the flow's
-  // register cloning can split their loads.
-  assign even_data = even_entry[even_row];
-  assign odd_data = odd_entry[odd_row];
+  // cycle ahead, so that no multiplexer sits in front of the read and the flow's register
+  // cloning can split their loads. Each side is read as an AND-OR of decoded rows, because
+  // written as an index it is synthesised as multiplexer trees whose low row bits each load
+  // over a thousand selects.
+  always_comb begin
+    even_data = '0;
+    odd_data = '0;
+    for (int row = 0; row < HALF; row++) begin
+      even_data |= even_entry[row] & {WIDTH{even_row == (INDEX - 1)'(row)}};
+      odd_data |= odd_entry[row] & {WIDTH{odd_row == (INDEX - 1)'(row)}};
+    end
+  end
+
   assign third_data = third_odd ? odd_data : even_data;
   assign fourth_data = third_odd ? even_data : odd_data;
   assign taken = pop && pop_valid ? (pop_next && next_valid ? 2'd2 : 2'd1) : 2'd0;
