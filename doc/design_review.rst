@@ -318,3 +318,37 @@ These were found while testing and are not covered yet.
   level-1 stages behind different gates were clocked 141 ps apart at SS
   before repair (run r1), and the hold repair covers the difference with
   about 10,000 delay cells.
+* The register copies that equiv left without a partner all copied
+  registers that hold a constant in their level-2 lane. A copy of a register
+  that changes pairs. The lanes now fix those fields instead of registering
+  them, and r5's placement passes equiv.
+* The sign-off's rtl check leaves a single exact copy of a register that
+  changes without a partner when the copy feeds its own register's next
+  state (level-2 ``group_launch[1]``, runs/equiv.rst). Copies of registers
+  without a reset, such as the LL1 FIFO's ``push_entry``, start from their
+  own value where the RTL has X, so rtl's random runs would differ behind
+  them even with the pairing mended. The clone check stands in.
+* The clone step counts a register's sinks through buffers and inverters
+  only. The LL1 FIFO's ``fourth_index[2]`` reached its 85 sinks through the
+  read-index multiplexer, so no copy split it, and r4 missed setup there by
+  10.5 ps. The FIFO now registers its row selects.
+* In the ECO, the incremental global route took the wires off every net on
+  a cell that the resizer tried, and three nets were open at lvs. Swaps are
+  now made on the routed database by odb alone. Incremental detailed
+  routing of 668 nets on this block grew by about 2.5 GB a minute at 6
+  threads, so an ECO that needs new wires is not yet affordable here.
+* The scan chains were stitched by location before the tree existed, and
+  17,128 of r4's 22,359 hold misses after the tree were scan inputs fed from
+  another clock branch. r4's record counted 7,652 hold insertions, which
+  left 19,254 delay cells in the database. The tree step now restitches the
+  chains.
+* r5f's tree step inserted 6,579 hold buffers for 6,606 endpoints, where the
+  same step on r4's placement inserted 1,556 for 6,181. The cause has not
+  been read.
+* The placement decides which level-1 stage gets a slow path: r5 and r5f
+  differ only in the LL1 FIFO, yet r5f's p14 and p25 read 57.0 and 70.1 ps
+  against r5's 156.5 and 177.8 ps. The placement's repair now holds the
+  stage inputs to a floor of 110 ps.
+* The bench never pops the LL2 FIFO twice in one cycle, so that path of the
+  FIFO is checked only by a bounded equivalence run at depth 8 outside the
+  repository.
