@@ -7,11 +7,13 @@ BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 vectors:
 	$(PYTHON) model/make_vectors.py --out tests/cases
 
-# the committed vectors must be what the model gives today
+# The committed vectors must be what the model gives today. The flow's own test inputs sit in
+# folders beside them, so only the files at the top are compared.
 vectors-check:
 	rm -rf $(BUILD)/vectors
 	$(PYTHON) model/make_vectors.py --out $(BUILD)/vectors
-	diff -r -q tests/cases $(BUILD)/vectors
+	diff -q <(cd tests/cases && find . -maxdepth 1 -type f | sort) <(cd $(BUILD)/vectors && find . -type f | sort)
+	for file in $(BUILD)/vectors/*; do cmp tests/cases/$$(basename $$file) $$file || exit 1; done
 
 # the kit's models come with sign-off, so tb/models serves only these local runs
 bench-build:
