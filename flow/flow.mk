@@ -34,7 +34,7 @@ route:
 	$(ORFS) cts
 	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
-finish:
+finish: route
 	$(ORFS) finish
 
 # Hand-off views. Each corner's timing model is written in a session of its own, because
