@@ -342,9 +342,10 @@ These were found while testing and are not covered yet.
   another clock branch. r4's record counted 7,652 hold insertions, which
   left 19,254 delay cells in the database. The tree step now restitches the
   chains.
-* r5f's tree step inserted 6,579 hold buffers for 6,606 endpoints, where the
-  same step on r4's placement inserted 1,556 for 6,181. The cause has not
-  been read.
+* The resizer's count of inserted hold buffers is not a count of cells: r4's
+  7,652 insertions left 19,254 delay cells, and the tree step's 1,556 on r4's
+  placement left 5,801. Runs are compared by the delay cells in the database
+  (r5f: 6,579).
 * The placement decides which level-1 stage gets a slow path: r5 and r5f
   differ only in the LL1 FIFO, yet r5f's p14 and p25 read 57.0 and 70.1 ps
   against r5's 156.5 and 177.8 ps. The placement's repair now holds the

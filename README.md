@@ -68,10 +68,11 @@ Closed:
   registered, r5's placement passes equiv in every item.
 * The tree step restitches the scan chains along the built tree and brings
   the gated branches to the free registers' insertion delay
-  (runs/clock.rst). On r4's placement the hold insertions after the tree
-  went from 7,652 to 1,556, the gated registers from 27.3 ps ahead of the
-  free ones to 4.8 ps behind, and every port register to within 17 ps of
-  the mean.
+  (runs/clock.rst). On r4's placement the hold cells after the tree went
+  from 19,254 (+5.9% area) to 5,801 (+1.8%), the gated registers from 27.3
+  ps ahead of the free ones to 4.8 ps behind, and every port register to
+  within 17 ps of the mean. r5f's tree, with the new RTL, has 6,579 hold
+  cells (+2.1%), a third of r4's.
 
 Open:
 
@@ -92,8 +93,6 @@ Open:
   and bottom edges is needed at four lanes, and two lanes are not built.
 * The CI test took 23 minutes at 3 threads against the 20 aimed at; the
   function sign-off's mutants take 8.5 of them.
-* Hold buffers after the tree: 1,556 insertions on r4's placement with the
-  new tree step, but 6,579 on r5f's placement, whose cause is not yet read.
 * Detailed routing peaked at 48.9 GB at 12 threads on r2 to r4, over the
   48 GB of the machine. `make route` now runs it at `ROUTE_THREADS` (8);
   its peak at that count is measured in run r5f (runs/r5f.rst).
