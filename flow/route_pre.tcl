@@ -44,10 +44,11 @@ repair_port_report 35
 # to write_value, -2.3 ps) and 11.7 ps (r3, column_write_column to bank_address, -1.7 ps) worse
 # at FF than this stage's global route, which had left both at the 10 ps margin.
 set hold_margin 16
+set setup_margin 30
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -verbose
-  repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_delay_cells $hold_margin route$round
   # A second port-register pass takes those that the first one's buffers made late by loading
   # their tap net (on r2's global route: five column_bank copies and one restore_select copy
@@ -62,8 +63,12 @@ for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   repair_report "after repair round $round, on its global route"
   repair_port_report 35
-  if {[sta::worst_slack -corner fast -min] >= 0 && [sta::worst_slack -corner slow -min] >= 0
-      && [sta::worst_slack -corner slow -max] >= 0} {
+  # r5f's first round left hold at +6.5 ps at FF, under the margin the extraction needs, and
+  # the loop had ended because nothing was negative
+  set hold_fast [sta::time_sta_ui [sta::worst_slack -corner fast -min]]
+  set hold_slow [sta::time_sta_ui [sta::worst_slack -corner slow -min]]
+  set setup_slow [sta::time_sta_ui [sta::worst_slack -corner slow -max]]
+  if {$hold_fast >= $hold_margin && $hold_slow >= $hold_margin && $setup_slow >= $setup_margin} {
     break
   }
 }
