@@ -20,6 +20,6 @@ signoff-function:
 # The flow stops at global placement here, and the early sign-off and the floorplan check judge it.
 # Its scan chains are stitched only in the resizer stage, so the floorplan check leaves them out.
 ci: lint vectors-check reset-x signoff-function ci-flow signoff-early
-	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(CI_DB) CHECK_SCAN_CHAINS=0
+	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(CI_DB) CHECK_SCAN_CHAINS=0 CHECK_LEGALISED=0
 
 test: ci

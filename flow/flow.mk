@@ -70,11 +70,13 @@ stage-spread:
 		SPREAD_DB=$(or $(SPREAD_DB),$(FLOW_RESULTS)/3_place.odb) \
 		$(if $(SPREAD_SPEF),SPREAD_SPEF=$(abspath $(SPREAD_SPEF)) CORNERS=slow)
 
-# CHECK_SCAN_CHAINS=0 for a database from before the resizer stage, whose chains are not stitched yet
+# CHECK_SCAN_CHAINS=0 for a database from before the resizer stage, whose chains are not stitched
+# yet, and CHECK_LEGALISED=0 for one from before detailed placement
 CHECK_SCAN_CHAINS ?= 1
+CHECK_LEGALISED ?= 1
 floorplan-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-		CHECK_DB=$(or $(CHECK_DB),$(FLOW_RESULTS)/3_4_place_resized.odb) CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS)
+		CHECK_DB=$(or $(CHECK_DB),$(FLOW_RESULTS)/3_4_place_resized.odb) CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS) CHECK_LEGALISED=$(CHECK_LEGALISED)
 
 signoff-early:
 	signoff run signoff/dwt.toml -j $(THREADS) --early $(or $(EARLY_DB),$(CI_DB)) --out $(BUILD)/signoff/early
