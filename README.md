@@ -113,7 +113,7 @@ every open item with its figure and cause.
 | 9/7 tile of 256, first to last beat | 16,384 cycles | 16,888 cycles | bench `workload` |
 | tile cycles times lanes | 65,536 at most | 67,552 | bench `workload` |
 | cells | 140,000 planned (the frozen RTL at four lanes); first estimate about 48,000 placed instances | 138,560 after synthesis (RTL of 59960f0), 169,070 on r4e's routed block; 134,195 after synthesis with the RTL of 968d754 | run r4e (signoff record, `make vt-share`), run r5f; the estimate and why it was left: runs/lanes.rst |
-| utilisation and outline | 54%, 1.25:1, 59,757 to 59,758 um2 | 53.9% on r4e's routed block, 1.249:1 (273.240 x 218.700 um, 59,758 um2) | floorplan check, run r4e (signoff goals) |
+| utilisation and outline | 54%, 1.25:1, fixed at RTL freeze (59,757 to 59,758 um2) | 1.249:1 (273.240 x 218.700 um, 59,758 um2); 53.9% on r4e's routed block (RTL of 59960f0); 52.9% at global placement with the RTL of 968d754, whose changes after the freeze removed 2% of the cell area while the outline stays fixed | floorplan check, run r4e (signoff goals), CI at 55957b7 |
 | level-1 stage-slack spread | 120 ps at most | 204.5 ps routed (r4e, sign-off extraction, propagated clocks); 70.0 ps placed with the new placement steps (r5f) | `make stage-spread`, runs r4e, spread |
 | SLVT share | 35% at most | 9.4% of r4e's routed block's cells | `make vt-share`, run r4e |
 | steering-register fanout | 32 sinks at most | none over 32 on r4e's routed block | `make steering-fanout`, run r4e |
