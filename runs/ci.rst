@@ -70,6 +70,19 @@ with an empty HOME.
        placement, and the floorplan check passed with the scan chains not
        judged. Lock was not applicable, as the clone had no lock beside it
      - 23 min
+   * - 968d754
+     - stopped at vectors-check, which compared the whole of
+       ``tests/cases`` with the model's vectors and met the flow's new test
+       folders (fixed in ce4e0c3); a second run stopped at the
+       floorplan check, with one cell of the globally placed database over
+       the keep-out's edge and utilisation 52.9% in the frozen outline
+     - 7 s, 22 min
+   * - 55957b7
+     - every step passed through ``.ci/run`` (``CI_THREADS=3``, fresh
+       clone, empty HOME, bare environment) with the RTL of 968d754, beside
+       a detailed route at 8 threads; the floorplan check judged the
+       keep-out by cell centres and passed utilisation in the frozen outline
+     - 21 min
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers

@@ -91,8 +91,9 @@ Open:
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
-* The CI test took 23 minutes at 3 threads against the 20 aimed at; the
-  function sign-off's mutants take 8.5 of them.
+* The CI test took 20.6 minutes at 3 threads at 55957b7 against the 20
+  aimed at, beside a detailed route; the function sign-off's mutants take
+  about 8 of them.
 * Detailed routing peaked at 48.9 GB at 12 threads on r2 to r4, over the
   48 GB of the machine. `make route` now runs it at `ROUTE_THREADS` (8);
   its peak at that count is measured in run r5f (runs/r5f.rst).
