@@ -9,8 +9,8 @@ in this folder under the first part of its name (``t5-cts`` in ``t5.rst``,
 ``t2-south`` in ``t2-place.rst``). ``lanes.rst`` records the cell counts and the
 lane decision, ``ci.rst`` the CI runs, and ``t2-cts.rst`` also the clock-gate
 cloning trial. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
-for the full run on r3's routed block (``r3.rst``); r2's and r1's main figures are
-in ``r2.rst`` and ``r1.rst``. ``rtl-check.rst`` records the cause of
+for the full run on r4e's block (``r4e.rst``, r4 after the ECO stage); r3's,
+r2's and r1's main figures are in ``r3.rst``, ``r2.rst`` and ``r1.rst``. ``rtl-check.rst`` records the cause of
 the rtl failure and its fix in synthesis, ``eco1.rst`` the ECO stage on
 r1's block, and ``r2.rst`` run r2 with the repairs before detailed routing,
 its sign-off and the ECO for its unclocked clock gate. ``p1.rst`` records
@@ -20,3 +20,9 @@ change made again on main's RTL, ``r3.rst`` run r3 from the tree step, ``r4.rst`
 flow again with setup repaired at placement, and ``clock.rst`` the tree step
 on r4's placement with the scan chains stitched again and the clock gates
 balanced (runs clock-ck1 and clock-ck2).
+``equiv.rst`` records the experiments that found why equiv and rtl fail
+after the clone step (runs e1 to e25), ``r4e.rst`` the ECO stage on r4's
+routed block and its full sign-off, ``spread.rst`` the stage spread on the
+new RTL's placements (r5, r5f) with the stage floor and the leakage
+recovery, and ``r5f.rst`` run r5f through the tree, global route and its
+repairs, with the detailed route's memory.

@@ -50,3 +50,7 @@ clock-ck2-grt,53ceebd from clock-ck2's tree,global route with repair,-19.1,,10.0
 r5-place,8f62aa4 (RTL of 8e3f824: selects a stage earlier and fixed lane fields),placement,-2.4,-0.006,,,,,134791,synthesis 134791 cells; 1110 copies of 239 registers; -107.8 ps before the placement's repair; stage spread 138.6 ps; signoff equiv passes every item at the placement and rtl leaves 13029 of 30633 next states (runs/spread.rst)
 r5f-place,34a6fed (r5 and the LL1 FIFO read selects from registers),placement,0.1,0,,,,,,1137 copies of 244 registers; -93.7 ps before the placement's repair; stage spread 186.9 ps (p14 57.0 and p25 70.1 ps)
 r5f-spread,f164a8e's stage_margin.tcl and power_recover.tcl on r5f's placement,placement,2.1,0,,,,,,floor of 110 ps on level-1 stage inputs (6 threshold swaps) and 7461 cells one threshold up; leakage at SS 2.50 to 2.27 mW; stage spread 70.0 ps (PASS)
+r4e,ae44338 on r4's routed block (RTL of 59960f0),ECO stage and full signoff run,0.001,0,4.0,0,0,25766,169070,one threshold swap (_179254_ AND2x2 R to SL) with no new wire; SIGNOFF OPEN with 25 passed: equiv rtl goals open; project checks pass but the stage spread (204.5 ps)
+r5f-cts,34a6fed (RTL of 968d754),clock tree with repair (chains restitched and gates balanced),,,10.0,,,,,379 balance buffers; gated branches 10.0 ps ahead to 40.0 ps behind the free registers; 6606 endpoints under 10 ps; 6579 hold cells (+2.1% area; r4: 19254)
+r5f-grt,34a6fed (RTL of 968d754),global route and the repairs before detailed routing,18.0,,6.5,0,,,,global route 15.5 min with no overflow and 1142838 um; 2624 hold buffers and 16 delay cells; the repair loop stopped after one round with hold under its 16 ps margin (fixed in 526a8a6)
+r5f-route,34a6fed (RTL of 968d754),detailed route at 8 threads (stopped),,,,,,,,first pass stopped by hand at about 80% after 28 minutes to free the machine; resident memory 45.7 GB at its peak (r2 to r4 at 12 threads: 48.6 to 48.9 GB)
