@@ -95,8 +95,10 @@ Open:
   aimed at, beside a detailed route; the function sign-off's mutants take
   about 8 of them.
 * Detailed routing peaked at 48.9 GB at 12 threads on r2 to r4, over the
-  48 GB of the machine. `make route` now runs it at `ROUTE_THREADS` (8);
-  its peak at that count is measured in run r5f (runs/r5f.rst).
+  48 GB of the machine, and r5f's first pass reached 45.7 GB at 8 threads
+  (`ROUTE_THREADS`, which `make route` now pins). Probes at 4 threads
+  show the memory following the share of the block routed, not the thread
+  count (runs/r5f.rst), so `make signoff` still needs swap here.
 
 Not run on r4e: `make reports` and `make views`. `signoff/pending` lists
 every open item with its figure and cause.
