@@ -54,3 +54,4 @@ r4e,ae44338 on r4's routed block (RTL of 59960f0),ECO stage and full signoff run
 r5f-cts,34a6fed (RTL of 968d754),clock tree with repair (chains restitched and gates balanced),,,10.0,,,,,379 balance buffers; gated branches 10.0 ps ahead to 40.0 ps behind the free registers; 6606 endpoints under 10 ps; 6579 hold cells (+2.1% area; r4: 19254)
 r5f-grt,34a6fed (RTL of 968d754),global route and the repairs before detailed routing,18.0,,6.5,0,,,,global route 15.5 min with no overflow and 1142838 um; 2624 hold buffers and 16 delay cells; the repair loop stopped after one round with hold under its 16 ps margin (fixed in 526a8a6)
 r5f-route,34a6fed (RTL of 968d754),detailed route at 8 threads (stopped),,,,,,,,first pass stopped by hand past 70%, 28 minutes in, to free the machine; resident memory 45.7 GB at its peak (r2 to r4 at 12 threads: 48.6 to 48.9 GB)
+r5f-vp,79b6d4a from r5f's resized placement,detailed placement with its repair (stage floor and leakage recovery in the flow),2.1,0,,,,,,-93.7 ps before the repair; 7461 cells one threshold up; stage spread 70.0 ps (PASS) as with the script outside the flow

@@ -80,8 +80,10 @@ Both steps
 With the floor and then the recovery, r5f's placement reads a spread of
 70.0 ps (p01 at 108.4 ps to p03 at 178.3 ps), which meets the limit. Both
 steps now run in ``flow/place_repair.tcl`` after the setup repair. They
-were applied here to r5f's finished placement by a script outside the flow,
-so the placement as the flow now builds it has not been run, and nothing
-has been judged after the tree or on a routed block: the routed figure
-adds propagated clocks and the extraction (r4e read 204.5 ps routed against
-196.7 placed).
+were first applied to r5f's finished placement by a script outside the
+flow. The flow's detailed placement stage at 79b6d4a, run again from
+r5f's resized placement (variant ``vp``, 4 threads), gave the same: -93.7 ps
+before the repair, +2.1 ps after it, 7,461 cells one threshold up, and a
+spread of 70.0 ps. Nothing has been judged after the tree or on a routed
+block: the routed figure adds propagated clocks and the extraction (r4e read
+204.5 ps routed against 196.7 placed).
