@@ -40,8 +40,9 @@ The new RTL has been placed twice (runs/spread.rst). On r5's placement
 equiv passes every item, so the 37 unpaired copies are gone, and the stage
 spread is 138.6 ps. On r5f's placement (with the FIFO change) the new
 placement steps, a floor on the level-1 stage inputs and a leakage
-recovery, take the spread from 186.9 ps to 70.0 ps. The flow now runs both
-steps, but a block with them has not been placed, routed or judged.
+recovery, take the spread from 186.9 ps to 70.0 ps, in the flow's own
+placement stage too (runs/spread.rst). No block with them has been through
+the tree, routed or judged by `signoff`.
 
 Closed:
 
