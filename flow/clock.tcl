@@ -173,6 +173,32 @@ foreach entry $::memory_clocks {
     [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# every register on the clk tree, through its buffers and clock gates: name, cell, its gate
+# ("" when free) and its leaf net
+proc clock_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set pending [list [list [[$block findBTerm clk] getNet] ""]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net gate
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK" && [regexp {^(SDF|DFF)} $cell]} {
+        lappend registers [list [$inst getName] $cell $gate [$net getName]]
+      } elseif {$pin eq "CLK" && [string match ICG* $cell]} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [list [[$inst findITerm Y] getNet] $gate]
+      }
+    }
+  }
+  return $registers
+}
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 

@@ -9,29 +9,15 @@ proc balance_gates {tolerance rounds} {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set_propagated_clock [get_clocks clk]
 
-  # the registers of each gate, and the free ones, through the tree's buffers
+  # the registers of each gate, and the free ones
   set free {}
   set gated [dict create]
-  set pending [list [list [[$block findBTerm clk] getNet] ""]]
-  while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net gate
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "CLK" && [regexp {^(SDF|DFF)} $cell]} {
-        if {$gate eq ""} {
-          lappend free [$inst getName]
-        } else {
-          dict lappend gated $gate [$inst getName]
-        }
-      } elseif {$pin eq "CLK" && [string match ICG* $cell]} {
-        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [list [[$inst findITerm Y] getNet] $gate]
-      }
+  foreach register [clock_registers] {
+    lassign $register name - gate
+    if {$gate eq ""} {
+      lappend free $name
+    } else {
+      dict lappend gated $gate $name
     }
   }
 

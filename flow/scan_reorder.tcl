@@ -8,22 +8,10 @@ proc scan_reorder {} {
 
   # the branch of each clk flop: its clock gate, or its leaf net when ungated
   set flop_branch [dict create]
-  set pending [list [list [[$block findBTerm clk] getNet] ""]]
-  while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net gate
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "CLK" && [string match SDFH* $master]} {
-        dict set flop_branch [$inst getName] [expr {$gate eq "" ? [$net getName] : $gate}]
-      } elseif {$pin eq "CLK" && [string match ICG* $master]} {
-        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [list [[$inst findITerm Y] getNet] $gate]
-      }
+  foreach register [clock_registers] {
+    lassign $register name cell gate leaf
+    if {[string match SDFH* $cell]} {
+      dict set flop_branch $name [expr {$gate eq "" ? $leaf : $gate}]
     }
   }
 
