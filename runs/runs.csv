@@ -55,4 +55,4 @@ r5f-cts,34a6fed (RTL of 968d754),clock tree with repair (chains restitched and g
 r5f-grt,34a6fed (RTL of 968d754),global route and the repairs before detailed routing,18.0,,6.5,0,,,,global route 15.5 min with no overflow and 1142838 um; 2624 hold buffers and 16 delay cells; the repair loop stopped after one round with hold under its 16 ps margin (fixed in 526a8a6)
 r5f-route,34a6fed (RTL of 968d754),detailed route at 8 threads (stopped),,,,,,,,first pass stopped by hand past 70%, 28 minutes in, to free the machine; resident memory 45.7 GB at its peak (r2 to r4 at 12 threads: 48.6 to 48.9 GB)
 r5f-vp,79b6d4a from r5f's resized placement,detailed placement with its repair (stage floor and leakage recovery in the flow),2.1,0,,,,,,-93.7 ps before the repair; 7461 cells one threshold up; stage spread 70.0 ps (PASS) as with the script outside the flow
-r5f-vp-cts,a refactor of 641eba3's tree step and 641eba3 itself from r5f-vp's placement,clock tree with repair,,,,,,,,both write the same database (md5); 379 balance buffers; 3936 shift paths leave their leaf; 6522 hold cells (r5f: 6579)
+r5f-vp-cts,7fae5e4 and 641eba3 from r5f-vp's placement,clock tree with repair,,,,,,,,both write the same database (md5); 379 balance buffers; 3936 shift paths leave their leaf; 6522 hold cells (r5f: 6579)
