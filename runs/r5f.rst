@@ -114,3 +114,42 @@ machine without swap needs the router's first-pass memory itself lowered
 (what it keeps of each routed region), which has not been found; r5f was
 not routed to the end and ``make signoff`` has not been run on a machine
 without swap.
+
+The placement steps through the tree and global route
+-----------------------------------------------------
+
+From the placement that the flow's own placement stage wrote with the
+stage floor and the leakage recovery (r5f-vp, runs/spread.rst), the tree
+step and global route with its repairs ran at 7fae5e4 (8 threads), and the
+stage before detailed routing by itself (``flow/route_pre.tcl`` sourced on
+the global route, with the second round of 526a8a6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r5f
+     - r5f-vp
+   * - hold cells after the tree
+     - 6,579
+     - 6,522
+   * - global route
+     - no overflow, 1,142,838 um
+     - no overflow, 1,142,300 um (19 minutes)
+   * - hold buffers before detailed routing
+     - 2,624 and 16 delay cells, one round
+     - 3,042 and 64, then 7 delay cells, two rounds
+   * - setup at SS after the repairs
+     - +18.0 ps
+     - +29.3 ps
+   * - hold at FF / SS after the repairs
+     - +6.5 / +12.9 ps
+     - +5.9 / +16.0 ps
+
+The second round lifted setup to its 30 ps margin, but hold at FF stayed at
++5.9 ps against 16 ps after both rounds, where r4 had reached +14.6 ps; the
+global route read r2's and r3's misses about 12 ps better than the
+extraction, so this block would need hold mended after routing. Which
+endpoints the hold repair stops at was not read. The detailed route, the
+stage spread after the tree and on a routed block, and the sign-off were
+not run on r5f-vp.

@@ -56,3 +56,4 @@ r5f-grt,34a6fed (RTL of 968d754),global route and the repairs before detailed ro
 r5f-route,34a6fed (RTL of 968d754),detailed route at 8 threads (stopped),,,,,,,,first pass stopped by hand past 70%, 28 minutes in, to free the machine; resident memory 45.7 GB at its peak (r2 to r4 at 12 threads: 48.6 to 48.9 GB)
 r5f-vp,79b6d4a from r5f's resized placement,detailed placement with its repair (stage floor and leakage recovery in the flow),2.1,0,,,,,,-93.7 ps before the repair; 7461 cells one threshold up; stage spread 70.0 ps (PASS) as with the script outside the flow
 r5f-vp-cts,7fae5e4 and 641eba3 from r5f-vp's placement,clock tree with repair,,,,,,,,both write the same database (md5); 379 balance buffers; 3936 shift paths leave their leaf; 6522 hold cells (r5f: 6579)
+r5f-vp-grt,7fae5e4 from r5f-vp-cts,global route and the repairs before detailed routing,29.3,,5.9,0,,,,global route 19 min with no overflow and 1142300 um; two repair rounds with 3042 and 64 hold buffers; hold at FF stays under the 16 ps margin (+16.0 at SS); detailed route not run

@@ -41,8 +41,11 @@ equiv passes every item, so the 37 unpaired copies are gone, and the stage
 spread is 138.6 ps. On r5f's placement (with the FIFO change) the new
 placement steps, a floor on the level-1 stage inputs and a leakage
 recovery, take the spread from 186.9 ps to 70.0 ps, in the flow's own
-placement stage too (runs/spread.rst). No block with them has been through
-the tree, routed or judged by `signoff`.
+placement stage too (runs/spread.rst). Through the tree and global route
+that placement reads no overflow, setup +29.3 ps at SS and hold +5.9 ps at
+FF after the repairs before detailed routing, whose hold margin is 16 ps
+(runs/r5f.rst). No block with the new RTL has been routed or judged by
+`signoff`.
 
 Closed:
 
