@@ -353,3 +353,8 @@ These were found while testing and are not covered yet.
 * The bench never pops the LL2 FIFO twice in one cycle, so that path of the
   FIFO is checked only by a bounded equivalence run at depth 8 outside the
   repository.
+* The hold repair before detailed routing stops short of its 16 ps margin at
+  FF on the new RTL: +6.5 ps after one round on r5f and +5.9 ps after two on
+  r5f-vp, where r4 reached +14.6 ps. With the global route reading about 12
+  ps better than the extraction, such a block would miss hold after routing
+  and need an ECO with new wires, which this block cannot yet afford.
