@@ -27,8 +27,8 @@ place:
 cts:
 	$(ORFS) cts
 
-# The detailed route runs at a pinned thread count, so that it repeats exactly and its peak
-# memory, measured at that count, stays within a 48 GB machine without swap.
+# The detailed route runs at a pinned thread count, so that it repeats exactly. At 8 threads its
+# first pass still reached 45.7 GB on r5f, so a 48 GB machine needs swap for it (runs/r5f.rst).
 ROUTE_THREADS ?= 8
 route:
 	$(ORFS) cts

@@ -57,3 +57,8 @@ r5f-route,34a6fed (RTL of 968d754),detailed route at 8 threads (stopped),,,,,,,,
 r5f-vp,79b6d4a from r5f's resized placement,detailed placement with its repair (stage floor and leakage recovery in the flow),2.1,0,,,,,,-93.7 ps before the repair; 7461 cells one threshold up; stage spread 70.0 ps (PASS) as with the script outside the flow
 r5f-vp-cts,7fae5e4 and 641eba3 from r5f-vp's placement,clock tree with repair,,,,,,,,both write the same database (md5); 379 balance buffers; 3936 shift paths leave their leaf; 6522 hold cells (r5f: 6579)
 r5f-vp-grt,7fae5e4 from r5f-vp-cts,global route and the repairs before detailed routing,29.3,,5.9,0,,,,global route 19 min with no overflow and 1142300 um; two repair rounds with 3042 and 64 hold buffers; hold at FF stays under the 16 ps margin (+16.0 at SS); detailed route not run
+r4e-try1,6a59b53's eco.tcl on r4's routed block,ECO with incremental detailed route (stopped),0.0,,5.9,,,,,one threshold swap and one hold buffer sent 668 nets to the incremental router at 6 threads; pin access 35 min; the first pass grew about 2.5 GB a minute (37 GB resident and 8.5 GB swap at 20%) and was stopped
+r4e-try2,5e96fc4 on r4's routed block,ECO of one threshold swap without routing,0.0,,4.0,,,,,signoff lvs and parasitics found three nets open around the swapped cell: the incremental global route had taken their wires; the sign-off was stopped after those checks
+r4e-try3,ae44338's predecessor (global route started after the swaps),ECO repair session,,,,,,,,the resizer's threshold swap crashed (signal 11) in the global router's callback grt::GlobalRouter::addDirtyNet
+drt-probe-arena,r5f's 5_1_grt_repair.odb with MALLOC_ARENA_MAX=2,detailed route alone at 8 threads (stopped),,,,,,,,pin access several times slower (10000 of 82217 groups in 16 min) and stopped before the first pass
+drt-probe-t4,r5f's 5_1_grt_repair.odb,detailed route alone at 4 threads (stopped),,,,,,,,first pass 13.4 GB at 10% and 34.5 GB at 30% (8 threads: 17.0 and 38.1 GB); stopped 30 minutes in
