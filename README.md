@@ -104,6 +104,11 @@ Open:
   show the memory following the share of the block routed, not the thread
   count (runs/r5f.rst), so `make signoff` still needs swap here.
 
+* Utilisation is 52.9% at global placement with the new RTL in the outline
+  frozen at RTL freeze, against the specification's 54%: the post-freeze
+  changes removed 2% of the cell area. The floorplan check passes a figure
+  under 54% in that outline, and the miss is listed in `signoff/pending`.
+
 Not run on r4e: `make reports` and `make views`. `signoff/pending` lists
 every open item with its figure and cause.
 
