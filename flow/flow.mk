@@ -27,9 +27,11 @@ place:
 cts:
 	$(ORFS) cts
 
-# The detailed route runs at a pinned thread count, so that it repeats exactly. At 8 threads its
-# first pass still reached 45.7 GB on r5f, so a 48 GB machine needs swap for it (runs/r5f.rst).
-ROUTE_THREADS ?= 8
+# The detailed route runs at a pinned thread count, so that it repeats exactly. Its memory follows
+# the share of the block routed, not the thread count: 8 threads reached 45.7 GB at three quarters
+# of the first pass on r5f, 12 threads 48.9 GB at the peak on r2 to r4 (runs/r5f.rst). No count
+# tried keeps it under 42 GB, so the count is set for time, and a 48 GB machine needs swap for it.
+ROUTE_THREADS ?= 12
 route:
 	$(ORFS) cts
 	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
