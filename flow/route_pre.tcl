@@ -43,13 +43,18 @@ repair_port_report 35
 # sign-off's extraction read level-2 column-write to seam paths 12.3 ps (r2, column_write_state
 # to write_value, -2.3 ps) and 11.7 ps (r3, column_write_column to bank_address, -1.7 ps) worse
 # at FF than this stage's global route, which had left both at the 10 ps margin.
+# Hold is repaired after setup, since the setup repair's unbuffering took back hold buffers
+# (r5f-vp: FF hold +7.4 ps after the first round against +11.7 ps in this order), and to 4 ps
+# over its margin, since the global route of the new buffers' nets read FF hold 4.3 ps worse
+# than the repair's estimate of them (16.0 to 11.7 ps on r5f-vp).
 set hold_margin 16
+set hold_target [expr {$hold_margin + 4}]
 set setup_margin 30
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  repair_delay_cells $hold_margin route$round
+  repair_timing -hold -hold_margin $hold_target -verbose
+  repair_delay_cells $hold_target route$round
   # A second port-register pass takes those that the first one's buffers made late by loading
   # their tap net (on r2's global route: five column_bank copies and one restore_select copy
   # went from under 35 to 47 to 49 ps; after a second pass every port register lay within
@@ -64,10 +69,10 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_report "after repair round $round, on its global route"
   repair_port_report 35
   # r5f's first round left hold at +6.5 ps at FF, under the margin the extraction needs, and
-  # the loop had ended because nothing was negative
-  set hold_fast [sta::time_sta_ui [sta::worst_slack -corner fast -min]]
-  set hold_slow [sta::time_sta_ui [sta::worst_slack -corner slow -min]]
-  set setup_slow [sta::time_sta_ui [sta::worst_slack -corner slow -max]]
+  # the loop had ended because nothing was negative. worst_slack is in the SDC's unit (ps).
+  set hold_fast [sta::worst_slack -corner fast -min]
+  set hold_slow [sta::worst_slack -corner slow -min]
+  set setup_slow [sta::worst_slack -corner slow -max]
   if {$hold_fast >= $hold_margin && $hold_slow >= $hold_margin && $setup_slow >= $setup_margin} {
     break
   }
