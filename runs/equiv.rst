@@ -269,6 +269,14 @@ spread, as nearly every copy goes without a partner once one such copy is in
 since each copy has the original's D and clock and holds the same value
 whenever ``scan_en`` is low.
 
+e12 was run again with signoff 1.6d, whose notes on the closing traps ask
+for every ``tool:`` row to be tried again (the same database, ``-j 2 --only
+equiv,rtl``). rtl read the same 2,088 of 30,034 next states unmatched in
+391 s, with the same 11 RTL and 17 netlist registers without a partner, so
+the row stands. Its new note suggests keeping the names of registers that
+synthesis moved or recoded, or listing them as retimed; the 6 unnamed
+netlist registers pair in e1 and e14, so naming them was not tried.
+
 Cause in rtl's random runs
 --------------------------
 
