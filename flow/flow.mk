@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route finish views ci-flow place-report stage-spread floorplan-check signoff-early signoff project-checks hold-profile leaf-latency eco eco-stage eco-clock eco-route eco-final reports picture
+.PHONY: synth floorplan place cts route finish views views-ports views-compare views-compare-wrong-corner views-check-case views-reports ci-flow place-report stage-spread floorplan-check signoff-early signoff project-checks hold-profile leaf-latency eco eco-stage eco-clock eco-route eco-final reports picture
 
 synth:
 	$(ORFS) synth
@@ -39,17 +39,110 @@ route:
 finish: route
 	$(ORFS) finish
 
-# Hand-off views. Each corner's timing model is written in a session of its own, because
-# with both corners loaded the fast model takes the slow clock-to-output.
-VIEWS = $(BUILD)/views
-views: finish
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(FLOW_RESULTS)/dwt_$$corner.lib $(VIEWS)/; \
+# Hand-off views, from the final database and the sign-off run that are there: nothing of the
+# flow runs again. Each corner's timing model is written in a session of its own, because with
+# both corners loaded the fast model takes the slow clock-to-output. The model's SDC is the func
+# SDC without set_driving_cell, which write_timing_model counts into every arc, and without
+# set_load, which it counts twice into each clock-to-output arc (12 to 15 ps at SS on r4e).
+VIEWS = $(abspath $(BUILD))/views
+VIEWS_DB = $(FLOW_RESULTS)/6_final.odb
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/dwt
+VIEWS_SPEF_DIR = $(abspath $(VIEWS_SIGNOFF))/parasitics
+VIEWS_SDC = $(VIEWS)/timing/dwt_func_views.sdc
+VIEWS_MODEL_SDC = $(VIEWS)/timing/dwt_func_model.sdc
+VIEWS_ORFS = $(ORFS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
+	VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR)
+VIEWS_INPUTS = $(VIEWS_DB) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(VIEWS_SPEF_DIR)/SS.spef \
+	$(VIEWS_SPEF_DIR)/FF.spef $(abspath $(VIEWS_SIGNOFF))/report.json
+views:
+	@for file in $(VIEWS_INPUTS); do \
+	  test -f $$file || { echo "views: FAIL, no $$file (make views takes the final database and its sign-off run as they are)"; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/dwt.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || cp $(FLOW_RESULTS)/6_*.spef $(VIEWS)/
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/reports $(VIEWS)/timing
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/dwt.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/dwt.v
+	cp $(VIEWS_SPEF_DIR)/SS.spef $(VIEWS)/dwt_SS.spef
+	cp $(VIEWS_SPEF_DIR)/FF.spef $(VIEWS)/dwt_FF.spef
+	cp constraints/dwt_func.sdc constraints/dwt_shift.sdc $(VIEWS)/
+	sed '/^set_driving_cell /d' constraints/dwt_func.sdc > $(VIEWS_SDC)
+	sed '/^set_driving_cell /d; /^set_load /d' constraints/dwt_func.sdc > $(VIEWS_MODEL_SDC)
+	! grep -n 'set_driving_cell\|set_load' $(VIEWS_MODEL_SDC)
+	grep -q '^set_load ' $(VIEWS_SDC) && ! grep -n set_driving_cell $(VIEWS_SDC)
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	set -o pipefail; $(PYTHON) scripts/check_views_lef.py $(VIEWS)/dwt.lef $(VIEWS)/dwt_pins.tsv | tee $(VIEWS)/reports/abstract_check.rpt
+	for corner in slow fast; do \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_model.tcl RUN_LOG_NAME_STEM=views_model_$$corner CORNERS=$$corner || exit 1; \
+	done
+	for extraction in SS FF; do \
+	  $(PYTHON) scripts/views_early.py $(VIEWS)/dwt_$$extraction.lib $(VIEWS)/timing/outputs_$$extraction.tsv \
+	    $(VIEWS)/dwt_$${extraction}_early.lib || exit 1; \
+	done
+	status=0; \
+	for corner in SS FF; do \
+	  $(MAKE) --no-print-directory views-compare VIEWS_MODEL_CORNER=$$corner VIEWS_BLOCK_CORNER=$$corner || status=1; \
+	done; \
+	$(MAKE) --no-print-directory views-reports || { echo "views: FAIL, a hand-off report was not made"; exit 1; }; \
+	exit $$status
+
+# Port timing of a model against the routed block's own, at one corner each. The reset pins are
+# bounded by set_max_delay -ignore_clock_latency, which a model's arc, counted from its clock
+# pin, cannot carry: they are listed, not judged.
+VIEWS_MODEL_CORNER ?= SS
+VIEWS_BLOCK_CORNER ?= SS
+VIEWS_TOLERANCE ?= 3
+VIEWS_UNJUDGED = rst_n apb_presetn
+VIEWS_BLOCK_PORTS = $(VIEWS)/timing/ports_block_$(VIEWS_BLOCK_CORNER).tsv
+VIEWS_MODEL_PORTS = $(VIEWS)/timing/ports_model_$(VIEWS_MODEL_CORNER).tsv
+VIEWS_COMPARE_REPORT = $(VIEWS)/reports/model_$(VIEWS_MODEL_CORNER)_against_block_$(VIEWS_BLOCK_CORNER).rpt
+views-ports:
+	test -f $(VIEWS)/dwt_$(VIEWS_MODEL_CORNER)_early.lib || { echo "views: FAIL, no model dwt_$(VIEWS_MODEL_CORNER)_early.lib; run make views"; exit 1; }
+	test -f $(VIEWS_BLOCK_PORTS) || $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl \
+	  RUN_LOG_NAME_STEM=views_ports_block_$(VIEWS_BLOCK_CORNER) CORNERS=$(if $(filter FF,$(VIEWS_BLOCK_CORNER)),fast,slow) \
+	  VIEWS_SIDE=block VIEWS_PORTS=$(VIEWS_BLOCK_PORTS) VIEWS_TOP=$(VIEWS)/timing/dwt_views_top.v
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl RUN_LOG_NAME_STEM=views_ports_model_$(VIEWS_MODEL_CORNER) \
+	  CORNERS=$(if $(filter FF,$(VIEWS_MODEL_CORNER)),fast,slow) VIEWS_SIDE=model VIEWS_PORTS=$(VIEWS_MODEL_PORTS) \
+	  VIEWS_MODEL=$(VIEWS)/dwt_$(VIEWS_MODEL_CORNER).lib VIEWS_MODEL_EARLY=$(VIEWS)/dwt_$(VIEWS_MODEL_CORNER)_early.lib \
+	  VIEWS_TOP=$(VIEWS)/timing/dwt_views_top.v
+
+views-compare: views-ports
+	set -o pipefail; $(PYTHON) scripts/compare_views.py --tolerance $(VIEWS_TOLERANCE) --unjudged '$(VIEWS_UNJUDGED)' \
+	  $(VIEWS_BLOCK_PORTS) $(VIEWS_MODEL_PORTS) | tee $(VIEWS_COMPARE_REPORT)
+
+# The comparison must fail on a model of the wrong corner: the FF model against the block at SS.
+# Exit status 1 is the comparison's verdict; any other is a comparison that could not run.
+views-compare-wrong-corner:
+	$(MAKE) --no-print-directory views-ports VIEWS_MODEL_CORNER=FF VIEWS_BLOCK_CORNER=SS
+	set -o pipefail; $(PYTHON) scripts/compare_views.py --tolerance $(VIEWS_TOLERANCE) --unjudged '$(VIEWS_UNJUDGED)' \
+	  $(VIEWS)/timing/ports_block_SS.tsv $(VIEWS)/timing/ports_model_FF.tsv \
+	  | tee $(VIEWS)/reports/model_FF_against_block_SS.rpt; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "views: the FF model fails against the block at SS, as it must"; \
+	  else echo "views: FAIL, the comparison gave exit status $$status on the FF model against the block at SS"; exit 1; fi
+
+# The abstract check must fail on a bad abstract: one pin on the wrong edge, an M2 obstruction
+# in the keep-out and no VSS on M8.
+views-check-case:
+	$(PYTHON) scripts/check_views_lef.py tests/cases/views_lef/bad.lef tests/cases/views_lef/pins.tsv; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "views: the bad abstract fails the check, as it must"; \
+	  else echo "views: FAIL, the check gave exit status $$status on the bad abstract"; exit 1; fi
+
+# The hand-off reports, each with the sign-off's extraction of the final database. A check's own
+# verdict goes into its report; a report that is not written stops make views.
+VIEWS_LOGS = $(FLOW_WORK)/logs/asap7/dwt/$(FLOW_VARIANT)
+VIEWS_DFT_LOGS = $(abspath $(DFT_DIR))/orfs/logs/asap7/dwt/$(FLOW_VARIANT)
+views-reports:
+	-$(MAKE) --no-print-directory stage-spread SPREAD_DB=$(VIEWS_DB) SPREAD_SPEF=$(VIEWS_SPEF_DIR)/SS.spef
+	grep -Eq '^stage spread: (PASS|FAIL), [0-9.]+ ps over' $(VIEWS_LOGS)/stage_spread.log
+	cp $(VIEWS_LOGS)/stage_spread.log $(VIEWS)/reports/stage_spread.rpt
+	-$(MAKE) --no-print-directory steering-fanout STEERING_DB=$(VIEWS_DB)
+	grep -Eq '^steering fanout: (PASS|FAIL), ' $(VIEWS_DFT_LOGS)/steering_fanout.log
+	cp $(VIEWS_DFT_LOGS)/steering_fanout.log $(VIEWS)/reports/steering_fanout.rpt
+	$(MAKE) --no-print-directory reports REPORT_DB=$(VIEWS_DB) REPORT_SPEF_DIR=$(VIEWS_SPEF_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    cp $(VIEWS_LOGS)/6_final_reports_$${mode}_$$corner.log $(VIEWS)/reports/timing_$${mode}_$$corner.rpt || exit 1; \
+	  done; \
+	done
+	set -o pipefail; $(PYTHON) scripts/views_power.py $(abspath $(VIEWS_SIGNOFF)) | tee $(VIEWS)/reports/power_ir.rpt
 
 # The CI flow ends at global placement and stops on an unconstrained endpoint, a constraint that
 # matches nothing, a misplaced memory or a floating supply. Global placement runs without its
