@@ -33,10 +33,27 @@ Clocks and resets
    * - ``scan_en``, ``scan_mode``
      - tied low in functional operation
 
-Either reset can be asserted alone at any time, and the effect of each is
-given in the interface specification, section Resets. A clock must run while
-its reset is asserted and released, because both edges pass through a
-synchroniser.
+Either reset can be asserted alone at any time. A clock must run while its
+reset is asserted and released, because both edges pass through a two-stage
+synchroniser. When both resets are asserted together they must overlap by
+at least four ``apb_pclk`` cycles. The interface specification, section Resets, gives
+the full effect of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The open tile is abandoned and the beats in flight are lost. Both
+       ``*_linkup`` outputs fall and both credit counters clear, so the
+       coders must drop their buffers and return their whole depth after
+       ``*_linkup`` rises again. The rest of the abandoned tile is accepted
+       and dropped until a beat with tile start. ``CTRL`` keeps its value.
+   * - ``apb_presetn`` alone
+     - ``CTRL`` and the register copies return to their reset values and
+       ``apb_pready`` is low. The core runs on, and a tile in progress ends
+       with the configuration it started with.
 
 Input stream
 ------------
@@ -65,16 +82,30 @@ can be reset in either order or alone without losing a credit.
    :header-rows: 1
 
    * - link
+     - least depth
      - depth for full intake
+     - greatest depth
      - beats per cycle at most
    * - ``l1``
+     - 9 (4 with 5/3 tiles only)
      - 40
+     - 1,023
      - 1
    * - ``l23``
+     - 1
      - 16
+     - 255
      - 0.625
 
-A shallower buffer is allowed. It slows the intake but loses nothing.
+The block accepts an input beat only when every level-1 position that the
+beat completes has a credit in hand. The last beat of a 9/7 tile completes
+nine positions and that of a 5/3 tile four, so an ``l1`` receiver shallower
+than that stops the intake for good. An ``l23`` beat leaves with any one
+credit. Between the least depth and the depth for full intake the intake
+slows but loses nothing. The credit counters are 10 bits wide for ``l1`` and
+8 bits for ``l23``, which sets the greatest depth. The bench's workload runs
+at depths of 40 and 16 and loses no intake cycle to credits on a 9/7
+tile of 256.
 
 The two ``l23`` beats of a position are always adjacent, but level-2 and
 level-3 positions interleave in an order that is not specified. A receiver
@@ -119,56 +150,256 @@ setup phase to the end of the access phase, as APB4 requires.
 Floorplan
 ---------
 
-The block is a rectangle of 1.25:1, about 200 x 160 um on the present
-estimate, and its outline is fixed at RTL freeze. The ports are placed by
-edge.
+The block is a rectangle of 273.240 x 218.700 um (1.25:1), fixed at RTL
+freeze, with the eight SRAM macros in a row along the north edge. The pins
+are placed by edge, and each sits on the edge's midline on M4 (west and
+east) or M5 (north and south). The positions below are those of run r4e,
+read from its database, and move with each layout.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - pins
+     - layer
+     - span along the edge (um, r4e)
    * - west
-     - AXI4-Stream input, facing the tile reader
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tdata``
+     - 69
+     - M4
+     - y 42.6 to 109.0
    * - east
-     - ``l1`` and ``l23`` outputs, facing the coders, between the keep-out
-       and the macro row
+     - ``l1_valid``, ``l1_data``, ``l1_tag``, ``l1_credit``, ``l1_linkup``
+     - 115
+     - M4
+     - y 33.8 to 61.5
+   * - east
+     - ``l23_valid``, ``l23_data``, ``l23_tag``, ``l23_credit``,
+       ``l23_linkup``
+     - 67
+     - M4
+     - y 33.9 to 103.3
    * - north
-     - APB, clocks and resets
+     - the APB ports, ``clk``, ``rst_n``
+     - 92
+     - M5
+     - x 64.6 to 272.5, ``clk`` at 253.3, ``apb_pclk`` at 80.5
    * - south
-     - scan, west of the keep-out
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - 20
+     - M5
+     - x 0.8 to 102.3
 
-A 30 x 30 um keep-out in the south-east corner is left for the chip's process
-and thermal monitor. The block places no cells there and routes nothing below
-M5 over it. The block routes signals on M1 to M7 and carries power on M8 and
-M9, so it leaves no layer free for chip signals across it. The block's
-static IR-drop limit of 3% a rail is taken from its own power pins, and the
-drop of the chip grid adds to it.
+A 30 x 30 um keep-out in the south-east corner (x 243.240 to 273.240, y 0 to
+30.000 um) is left for the chip's process and thermal monitor. The block
+places no cells there and routes nothing below M5 over it, and the abstract
+leaves M1 to M4 and the threshold-implant layers free there, so the chip can
+place the monitor and reach it from the south or the east. The block routes
+signals on M1 to M7 and carries power on M5 to M9. On r4e only power straps
+cross the keep-out, on M5 to M9, and the abstract obstructs M5 to M9 over
+the whole outline. The chip may therefore route nothing across the block,
+and nothing above M4 over the keep-out.
 
-Hand-off views
---------------
+Power
+-----
 
-The Makefile builds these views from the routed database.
+``VDD`` and ``VSS`` are pins on the block's top straps, 1.6 um wide at a
+21.6 um pitch: 13 upright straps a net on M9 and 10 level straps a net on
+M8. The chip's grid joins them on either layer. The specification limits
+static IR drop to 3% of 0.63 V (18.9 mV) on each rail. Fed over its own
+supply pins, r4e drops 10.1 mV on ``VDD`` and 10.8 mV on ``VSS`` with the
+workload's power at TT (127.3 mW), so the chip's grid may drop at most
+8.8 mV on ``VDD`` and 8.1 mV on ``VSS`` up to the pins.
+
+Timing at the ports
+-------------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the chip must balance its own registers on ``clk`` and
+``apb_pclk`` to that arrival. The table gives it for r4e, with the
+sign-off's extraction, propagated clocks and the 5% derates. The timing
+models carry the spread of the arrivals as clock-tree paths, without
+derates.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - clock
+     - mean arrival at SS (ps, r4e)
+     - at TT
+     - at FF
+     - earliest to latest register, model, SS (ps, r4e)
+     - at FF
+   * - ``clk``
+     - 440.4
+     - 329.3
+     - 267.0
+     - 325.3 to 479.5
+     - 208.1 to 302.0
+   * - ``apb_pclk``
+     - 77.7
+     - 56.1
+     - 43.8
+     - 53.9 to 59.4
+     - 33.2 to 37.0
+
+Each input delay is the time the chip takes after that arrival to bring a
+signal to the pin, and each output delay the time it needs from the pin to
+its own register. The ``func`` mode runs ``clk`` at 888 ps and ``apb_pclk``
+at 10 ns, with 27 ps of uncertainty for setup and 8 ps for hold, a
+BUFx2_ASAP7_75t_R driving each input and 5 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``,
+       ``s_axis_tready``
+     - ``clk``
+     - 355, 0
+     - 400, 0
+   * - ``l1_*`` and ``l23_*``
+     - ``clk``
+     - 355, 0 (credits)
+     - 400, 0
+   * - APB
+     - ``apb_pclk``
+     - 5,000, 0
+     - 5,000, 0
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 355, 0
+     - 400, 0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_pclk``
+     - 5,000, 0
+     - 5,000, 0
+
+``rst_n`` and ``apb_presetn`` reach only the first stage of their
+synchronisers. Each is bounded to one period of its clock (888 ps and
+10 ns) from the pin, without clock latency, and has no hold check. In the
+``shift`` mode both clocks run at 10 ns, the scan ports have 5,000 ps each
+way and ``scan_en`` and ``scan_mode`` are held high.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final database and the sign-off
+run that are there, without running the flow again, and stops if either is
+missing. The views land in ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - content
-   * - GDS
+   * - ``dwt.gds``
      - layout of the routed block
-   * - LEF
-     - abstract with pins and obstructions
-   * - Liberty, SS
-     - timing model at 0.63 V and 100 C for setup and hold
-   * - Liberty, FF
-     - timing model at the fast corner for hold
-   * - netlist
+   * - ``dwt.lef``
+     - abstract: pins as placed, obstructions over the outline on every
+       layer in use, with the keep-out cut out below M5, and the supply pins
+       on M8 and M9
+   * - ``dwt_SS.lib``, ``dwt_SS_early.lib``
+     - timing model at SS (0.63 V, 100 C), late and early
+   * - ``dwt_FF.lib``, ``dwt_FF_early.lib``
+     - timing model at FF, late and early
+   * - ``dwt.v``
      - Verilog netlist after scan insertion, with the macros as instances
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
+   * - ``dwt_SS.spef``, ``dwt_FF.spef``
+     - the sign-off's extraction of the routed block at SS and FF
+   * - ``dwt_func.sdc``, ``dwt_shift.sdc``
      - constraints of the ``func`` and ``shift`` modes
+   * - ``reports/``
+     - the hand-off reports below
+
+The abstract is OpenROAD's ``write_abstract_lef`` with its obstructions
+bloated to the outline. A step of the project's own then cuts the keep-out
+out of every obstruction below M5 and adds the M8 straps to the supply pins,
+which the grid generator puts on M9 only. ``reports/abstract_check.rpt``
+checks the written abstract: the pins of each edge against the database,
+the keep-out free below M5 and obstructed above, and both supply pins on M8
+and M9.
+
+Each model is written by ``write_timing_model`` in an OpenROAD session with
+only its corner loaded, from the sign-off's extraction of that corner, with
+propagated clocks, so the block's clock latency is inside every arc. Its SDC
+is the ``func`` SDC without ``set_driving_cell``, which the command would
+count into every arc, and without ``set_load``, which it would count twice
+into each clock-to-output arc. The command writes the latest arrival into
+every clock-to-output arc, so an early model is made beside each one, with
+each clock-to-output table moved to the earliest arrival at that output
+(by up to 38.0 ps at SS on r4e). The chip reads the late model for setup
+and the early one for hold, for instance with ``read_liberty -max`` and
+``read_liberty -min`` at each corner, and with propagated clocks: with an
+ideal clock the timer takes the model's clock-tree paths out of its arcs.
+
+Each model is compared with the routed block, port by port, at its corner:
+the setup and hold slack of every input and output under the ``func``
+budgets, in the model inside an empty top and in the block itself, without
+derates, since the models carry none. The comparison fails where the two
+differ by more than 3 ps. It fails on the FF model against the block at SS,
+as it must (``make views-compare-wrong-corner``: 617 of 640 port checks
+over, by up to 342 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - report in ``build/views/reports/``
+     - content
+   * - ``model_SS_against_block_SS.rpt``, ``model_FF_against_block_FF.rpt``
+     - the comparison of each model with the block
+   * - ``abstract_check.rpt``
+     - the check of the abstract
+   * - ``stage_spread.rpt``
+     - the level-1 stage-slack spread at SS with the sign-off's extraction
+       and propagated clocks (``make stage-spread``)
+   * - ``steering_fanout.rpt``
+     - the fanout of the steering registers (``make steering-fanout``)
+   * - ``timing_func_slow.rpt`` and the other three
+     - timing in both modes at SS and FF with the sign-off's extraction
+       (``make reports``)
+   * - ``power_ir.rpt``
+     - power and static IR drop from the sign-off run
 
 Timing that passes through the SRAM macros rests on typical-only views with a
 10% derate and is an estimate.
+
+Known misses
+------------
+
+Every figure above that is marked r4e is that of the routed block of the
+RTL of commit 59960f0. No block with the present RTL has been routed, so
+none of its views exists yet.
+
+* The comparison fails on outputs at both corners on r4e: 28 checks at SS
+  and 42 at FF, on ``l1_data``, ``l1_tag``, ``l1_linkup`` and
+  ``s_axis_tready``. There the model's clock-to-output arrival is early by
+  up to 4.5 ps at SS and 5.5 ps at FF (``l1_data[1]``), for setup and hold
+  alike. The output buffer of ``l1_data[1]`` drives 9.5 fF and 2.3 kOhm of
+  wire to its pin, and a model's table sees the chip's load at the buffer,
+  not at the far end of that wire. The inputs agree within 0.1 ps.
+* The models carry no on-chip-variation derate. The chip's cell derates
+  reach the model's clock-to-output arcs, but not its setup and hold
+  values, which are 5% of the clock latency and the input path short of the
+  block's own.
+* ``rst_n`` and ``apb_presetn`` are bounded without clock latency, which an
+  arc counted from the model's clock pin cannot express: on r4e their model
+  arcs read 411.5 ps (SS) and 261.6 ps (FF) more slack on ``rst_n`` than
+  the block has. The comparison lists them without judging them, and the
+  chip must bound them by its own constraints.
+* The ``func`` and ``shift`` SDCs place the port budgets with the sign-off
+  command's ``at_mean_arrival``, which the chip must supply or replace by
+  the arrivals above.
+* The least ``l1`` depths (9 and 4) follow from the RTL, and no bench run
+  uses them.
+* ASAP7 has one set of extraction rules, so the SS and FF extractions are
+  the same file.
+* The sign-off run states IR drop as a share of 0.7 V, the supply of its
+  power run, where the specification takes 0.63 V.
+* On r4e the level-1 stage-slack spread is 204.5 ps against 120 ps, which
+  ``stage_spread.rpt`` shows.

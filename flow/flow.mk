@@ -91,15 +91,17 @@ VIEWS_MODEL_CORNER ?= SS
 VIEWS_BLOCK_CORNER ?= SS
 VIEWS_TOLERANCE ?= 3
 VIEWS_UNJUDGED = rst_n apb_presetn
-VIEWS_BLOCK_PORTS = $(VIEWS)/timing/ports_block_$(VIEWS_BLOCK_CORNER).tsv
-VIEWS_MODEL_PORTS = $(VIEWS)/timing/ports_model_$(VIEWS_MODEL_CORNER).tsv
-VIEWS_COMPARE_REPORT = $(VIEWS)/reports/model_$(VIEWS_MODEL_CORNER)_against_block_$(VIEWS_BLOCK_CORNER).rpt
+VIEWS_DERATES ?= 0
+VIEWS_SUFFIX = $(if $(filter 1,$(VIEWS_DERATES)),_derated)
+VIEWS_BLOCK_PORTS = $(VIEWS)/timing/ports_block_$(VIEWS_BLOCK_CORNER)$(VIEWS_SUFFIX).tsv
+VIEWS_MODEL_PORTS = $(VIEWS)/timing/ports_model_$(VIEWS_MODEL_CORNER)$(VIEWS_SUFFIX).tsv
+VIEWS_COMPARE_REPORT = $(VIEWS)/reports/model_$(VIEWS_MODEL_CORNER)_against_block_$(VIEWS_BLOCK_CORNER)$(VIEWS_SUFFIX).rpt
 views-ports:
 	test -f $(VIEWS)/dwt_$(VIEWS_MODEL_CORNER)_early.lib || { echo "views: FAIL, no model dwt_$(VIEWS_MODEL_CORNER)_early.lib; run make views"; exit 1; }
 	test -f $(VIEWS_BLOCK_PORTS) || $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl \
-	  RUN_LOG_NAME_STEM=views_ports_block_$(VIEWS_BLOCK_CORNER) CORNERS=$(if $(filter FF,$(VIEWS_BLOCK_CORNER)),fast,slow) \
+	  RUN_LOG_NAME_STEM=views_ports_block_$(VIEWS_BLOCK_CORNER) VIEWS_DERATES=$(VIEWS_DERATES) CORNERS=$(if $(filter FF,$(VIEWS_BLOCK_CORNER)),fast,slow) \
 	  VIEWS_SIDE=block VIEWS_PORTS=$(VIEWS_BLOCK_PORTS) VIEWS_TOP=$(VIEWS)/timing/dwt_views_top.v
-	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl RUN_LOG_NAME_STEM=views_ports_model_$(VIEWS_MODEL_CORNER) \
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_ports.tcl RUN_LOG_NAME_STEM=views_ports_model_$(VIEWS_MODEL_CORNER) VIEWS_DERATES=$(VIEWS_DERATES) \
 	  CORNERS=$(if $(filter FF,$(VIEWS_MODEL_CORNER)),fast,slow) VIEWS_SIDE=model VIEWS_PORTS=$(VIEWS_MODEL_PORTS) \
 	  VIEWS_MODEL=$(VIEWS)/dwt_$(VIEWS_MODEL_CORNER).lib VIEWS_MODEL_EARLY=$(VIEWS)/dwt_$(VIEWS_MODEL_CORNER)_early.lib \
 	  VIEWS_TOP=$(VIEWS)/timing/dwt_views_top.v

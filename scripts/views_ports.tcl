@@ -74,8 +74,11 @@ if {$side eq "block"} {
 }
 
 # The model carries no on-chip-variation derate (write_timing_model sets them aside), so both
-# sides are compared without them.
-unset_timing_derate
+# sides are compared without them. VIEWS_DERATES=1 keeps the SDC's derates on both sides, to
+# show what the top reads from the model under them.
+if {![env_var_equals VIEWS_DERATES 1]} {
+  unset_timing_derate
+}
 
 if {$side eq "block"} {
   foreach clock {clk apb_pclk} {

@@ -154,7 +154,7 @@ Verilog, KLayout and Python 3.
 | `make bench` | the bench alone, one line a run |
 | `make place` | synthesis, floorplan and placement, with the placed report |
 | `make signoff` | the block from the RTL to GDS, the sign-off's extraction of it, the ECO stage with that extraction, then the full `signoff` run on the ECO's database and the project's own checks on it (`make project-checks`) |
-| `make views` | the hand-off views: GDS, LEF, netlist, SDC, parasitics and a timing model a corner |
+| `make views` | the hand-off views from the final database and its sign-off run as they are (`FLOW_VARIANT=eco` for the ECO's): GDS, the abstract and its check, late and early timing models at SS and FF with their comparison against the block, netlist, SDC of each mode, the sign-off's parasitics, and the hand-off reports (doc/integration.rst) |
 | `make reports` | timing of the final database in both modes at SS and FF, one corner a session with the sign-off's extraction read before the constraints, as the sign-off reads them |
 | `make eco-clock` | the ECO variant `eco` for clock gates that the tree builder left without a clock: each goes on its nearest gate's clock net (`flow/eco_clock.tcl`), then `make eco-route` |
 | `make eco` | the ECO stage on the routed block as the flow variant `eco`: threshold swaps for setup, made on the routed database without new wires (`flow/eco_swap.tcl`), then, only where needed, buffer trees for nets over the slew limit, a leaf buffer for late port registers, far leaf clock buffers moved, input buffers moved beside their pins, hold and setup repair with the sign-off's extractions (`flow/eco.tcl`), then `make eco-route` (`flow/eco_route.tcl`: detailed route, fill, final report and GDS, with `ECO_NO_ACCESS` naming cells whose pins the incremental router stops at); `signoff run signoff/dwt.toml -D variant=eco` judges it |
@@ -164,4 +164,4 @@ Verilog, KLayout and Python 3.
 | `make scan-shift`, `reset-x`, `vt-share`, `steering-fanout`, `clone-check`, `stage-spread`, `floorplan-check` | the project's own checks, each on the placed database by default; `make project-checks` runs them all on a final database |
 
 `make` reads `THREADS` (4 by default) for every tool, and `ROUTE_THREADS` (8) for the detailed route. Results go to
-`build/`. Runs and their records are in `runs/`.
+`build/`, and `make views` puts the hand-off views and reports in `build/views/`. Runs and their records are in `runs/`.
