@@ -384,9 +384,11 @@ none of its views exists yet.
   wire to its pin, and a model's table sees the chip's load at the buffer,
   not at the far end of that wire. The inputs agree within 0.1 ps.
 * The models carry no on-chip-variation derate. The chip's cell derates
-  reach the model's clock-to-output arcs, but not its setup and hold
-  values, which are 5% of the clock latency and the input path short of the
-  block's own.
+  reach the model's clock-to-output arcs but not its setup and hold values.
+  With the ``func`` SDC's derates on both sides (``make views-compare
+  VIEWS_DERATES=1``), the model reads up to 37.1 ps more setup slack and
+  32.6 ps more hold slack at the inputs than the block at SS on r4e, while
+  the outputs stay within 4.7 ps.
 * ``rst_n`` and ``apb_presetn`` are bounded without clock latency, which an
   arc counted from the model's clock pin cannot express: on r4e their model
   arcs read 411.5 ps (SS) and 261.6 ps (FF) more slack on ``rst_n`` than
