@@ -152,8 +152,8 @@ Floorplan
 
 The block is a rectangle of 273.240 x 218.700 um (1.25:1), fixed at RTL
 freeze, with the eight SRAM macros in a row along the north edge. The pins
-are placed by edge, and each sits on the edge's midline on M4 (west and
-east) or M5 (north and south). The positions below are those of run r4e,
+are placed by edge, on M4 on the west and east edges and on M5 on the
+north and south edges. The positions below are those of run r4e,
 read from its database, and move with each layout.
 
 .. list-table::
@@ -342,7 +342,9 @@ Each model is compared with the routed block, port by port, at its corner:
 the setup and hold slack of every input and output under the ``func``
 budgets, in the model inside an empty top and in the block itself, without
 derates, since the models carry none. The comparison fails where the two
-differ by more than 3 ps. It fails on the FF model against the block at SS,
+differ by more than 3 ps, and ``make views`` then writes the remaining
+views and reports and exits with an error. It fails on the FF model against
+the block at SS,
 as it must (``make views-compare-wrong-corner``: 617 of 640 port checks
 over, by up to 342 ps).
 

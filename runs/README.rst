@@ -25,4 +25,6 @@ after the clone step (runs e1 to e25), ``r4e.rst`` the ECO stage on r4's
 routed block and its full sign-off, ``spread.rst`` the stage spread on the
 new RTL's placements (r5, r5f) with the stage floor and the leakage
 recovery, and ``r5f.rst`` run r5f through the tree, global route and its
-repairs, with the detailed route's memory.
+repairs, with the detailed route's memory. ``views.rst`` records the
+hand-off views of r4e's block and the comparison of its timing models with
+the block.

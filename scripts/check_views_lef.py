@@ -1,9 +1,6 @@
-"""Check the block's abstract against the pins of its database.
+"""Checks the block's abstract against the pins that views_abstract.tcl lists from its database.
 
 usage: check_views_lef.py ABSTRACT.lef PINS.tsv
-
-PINS.tsv is written beside the abstract by views_abstract.tcl: a header line with the outline and
-the keep-out in microns, then one line a pin shape (name, edge, layer, x, y).
 """
 import re
 import sys

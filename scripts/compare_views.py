@@ -1,16 +1,10 @@
-"""Compare a timing model's port timing with the routed block's own.
-
-usage: compare_views.py [--tolerance PS] BLOCK.tsv MODEL.tsv
-
-Both files come from views_ports.tcl at one corner each, with the views' SDC and no derates. The
-block's budgets count from a reference register's clock arrival (at_mean_arrival), the model's from
-its clock pin, so the model's slacks are moved by that arrival before they are compared: the
-difference is then that of the setup or hold time (inputs) or of the output delay (outputs).
-"""
+"""Compares a timing model's port timing with the routed block's own, from views_ports.tcl."""
 import argparse
 import sys
 
-# sign of the reference register's arrival in the block's slack, by direction and check
+# The block's budgets count from a reference register's clock arrival (at_mean_arrival), the
+# model's from its clock pin, so the model's slack is moved by that arrival, with this sign, before
+# the two are compared. Port-to-port paths have the reference at both ends and are not moved.
 SHIFT = {("input", "setup"): -1, ("input", "hold"): 1, ("output", "setup"): 1, ("output", "hold"): -1}
 
 

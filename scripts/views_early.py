@@ -1,9 +1,6 @@
-"""Early timing model: the late model with each clock-to-output arc moved to the earliest arrival.
+"""Writes the early timing model: the late one with each clock-to-output arc at the earliest arrival.
 
 usage: views_early.py LATE.lib ARRIVALS.tsv EARLY.lib
-
-ARRIVALS.tsv has a line for each output and edge: port, rise or fall, earliest and latest arrival
-in ps, from the session that wrote LATE.lib.
 """
 import re
 import sys

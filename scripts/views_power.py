@@ -1,4 +1,4 @@
-"""Power and static IR drop of the final database, as the sign-off run reported them.
+"""Reports power and static IR drop of the final database from its sign-off run.
 
 usage: views_power.py SIGNOFF_DIR
 """

@@ -109,8 +109,14 @@ Open:
   changes removed 2% of the cell area. The floorplan check passes a figure
   under 54% in that outline, and the miss is listed in `signoff/pending`.
 
-Not run on r4e: `make reports` and `make views`. `signoff/pending` lists
-every open item with its figure and cause.
+* `make views` on r4e writes every view and hand-off report, but its
+  comparison of the timing models with the block fails on outputs: 28
+  checks at SS and 42 at FF differ by more than 3 ps, by up to 5.5 ps on
+  `l1_data[1]`, whose output buffer drives 2.3 kOhm of wire to its pin
+  (runs/views.rst). The models carry no derate, and with the SDC's derates
+  the inputs read up to 37.1 ps more slack in the model than in the block.
+
+`signoff/pending` lists every open item with its figure and cause.
 
 ## Targets
 
