@@ -44,17 +44,17 @@ repair_port_report 35
 # to write_value, -2.3 ps) and 11.7 ps (r3, column_write_column to bank_address, -1.7 ps) worse
 # at FF than this stage's global route, which had left both at the 10 ps margin.
 # Hold is repaired after setup, since the setup repair's unbuffering took back hold buffers
-# (r5f-vp: FF hold +7.4 ps after the first round against +11.7 ps in this order), and to 4 ps
-# over its margin, since the global route of the new buffers' nets read FF hold 4.3 ps worse
-# than the repair's estimate of them (16.0 to 11.7 ps on r5f-vp).
+# (r5f-vp: FF hold +7.4 ps after the first round against +11.7 ps in this order). The global
+# route of the new buffers' nets read FF hold 4.3 ps worse than the repair's estimate of them
+# (16.0 to 11.7 ps), which the second round takes. Repairing to 20 ps instead found 22,145
+# endpoints under it against 4,357 under 16 ps, and had added 4.3% of cell area when stopped.
 set hold_margin 16
-set hold_target [expr {$hold_margin + 4}]
 set setup_margin 30
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $hold_target -verbose
-  repair_delay_cells $hold_target route$round
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_delay_cells $hold_margin route$round
   # A second port-register pass takes those that the first one's buffers made late by loading
   # their tap net (on r2's global route: five column_bank copies and one restore_select copy
   # went from under 35 to 47 to 49 ps; after a second pass every port register lay within
