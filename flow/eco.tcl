@@ -38,6 +38,13 @@ repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_last_gasp -verbose
 repair_report "after threshold swaps"
 
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# Hold under the margin is taken by threshold swaps first, for the same reason. The repair
+# below then adds buffers only where the extraction still reads a miss.
+if {[sta::worst_slack -corner fast -min] < $margin || [sta::worst_slack -corner slow -min] < $margin} {
+  repair_hold_swaps $margin 10
+  repair_report "after hold threshold swaps"
+}
+
 # Slew. The nets over the limit are long runs from one strong buffer (up to 90 x 147 um), and
 # repair_design can't rebuffer them on the routed block (RSZ-0075). Each gets a buffer tree
 # by location: loads within 20 um go behind a buffer at their centre, and the halves of a

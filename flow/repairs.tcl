@@ -252,3 +252,66 @@ proc repair_delay_cells {hold_limit prefix} {
     puts "repair: round $round put a delay cell before [llength $pins] register or memory inputs"
   }
 }
+
+# Hold misses on the routed block taken by threshold swaps, which need no new wire: a cell on
+# the missing path goes one threshold up (SL to L, L to R), and back where the setup slack at
+# its output falls under setup_floor. Cells on the path nearest the endpoint go first.
+proc slower_master {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base threshold]} {
+    return [expr {$threshold eq "SL" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
+  }
+  return ""
+}
+
+proc repair_hold_swaps {target setup_floor} {
+  set swapped 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    # the path points are read in full first, since each find_timing_paths frees the last
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $target] {
+      # the points begin with the launch clock's tree, whose cells are left alone
+      set start [get_full_name [get_property $path startpoint]]
+      set data 0
+      set outputs {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq $start} {
+          set data 1
+        }
+        if {!$data || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[slower_master [get_property $cell ref_name]] eq ""} continue
+        lappend outputs [get_full_name $pin]
+      }
+      lappend candidates [list [get_full_name [get_property $path endpoint]] [lreverse $outputs]]
+    }
+    set made 0
+    foreach candidate $candidates {
+      lassign $candidate endpoint outputs
+      foreach name $outputs {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < $setup_floor + 5} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        set slower [slower_master [$master getName]]
+        if {$slower eq ""} continue
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        if {[get_property $pin slack_max] < $setup_floor} {
+          $inst swapMaster $master
+          continue
+        }
+        incr made
+        break
+      }
+    }
+    incr swapped $made
+    puts "repair: hold pass $pass, [llength $candidates] endpoints under $target ps, $made threshold swaps"
+    if {!$made} break
+  }
+  # After the swaps the incremental worst slack kept a setup miss of -593.4 ps at SS that no
+  # path had (r4e), so arrivals and delays are found again in full.
+  sta::arrivals_invalid
+  sta::delays_invalid
+  return $swapped
+}
