@@ -358,3 +358,23 @@ These were found while testing and are not covered yet.
   r5f-vp, where r4 reached +14.6 ps. With the global route reading about 12
   ps better than the extraction, such a block would miss hold after routing
   and need an ECO with new wires, which this block cannot yet afford.
+* The repair loop before detailed routing passed ``worst_slack``, which is
+  already in picoseconds, through ``time_sta_ui``, so it ended after one
+  round whenever nothing was negative, and r5f-vp's second round ran only
+  because setup was. The loop now reads the figure as it is, and hold is
+  repaired after setup, whose unbuffering had taken back hold buffers.
+* The repairs before detailed routing judge their new and changed nets on
+  an estimate that the global route then corrects by far more than the
+  margins allow for. In the closing run's second round setup read +28.7 ps
+  and FF hold +16.0 ps on the repair's estimate and +6.0 and +7.9 ps once
+  the nets were globally routed. Repairing hold to 20 ps instead of 16 ps
+  found 22,145 endpoints under it against 4,357, so raising the margin is no
+  remedy.
+* After threshold swaps made by odb or ``replace_cell``, OpenSTA's
+  incremental worst slack kept a setup miss of -593.4 ps at SS that no path
+  had (r4e). The ECO's hold swaps now have arrivals and delays found again in
+  full before any decision reads the worst slack.
+* The timing models' clock-to-output arcs miss by up to 5.5 ps where an
+  output buffer sits far from its pin (``l1_data[1]``, 2.3 kOhm of wire on
+  r4e), and the models carry no on-chip-variation derate
+  (runs/views.rst).
