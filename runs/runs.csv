@@ -62,3 +62,5 @@ r4e-try2,5e96fc4 on r4's routed block,ECO of one threshold swap without routing,
 r4e-try3,ae44338's predecessor (global route started after the swaps),ECO repair session,,,,,,,,the resizer's threshold swap crashed (signal 11) in the global router's callback grt::GlobalRouter::addDirtyNet
 drt-probe-arena,r5f's 5_1_grt_repair.odb with MALLOC_ARENA_MAX=2,detailed route alone at 8 threads (stopped),,,,,,,,pin access several times slower (10000 of 82217 groups in 16 min) and stopped before the first pass
 drt-probe-t4,r5f's 5_1_grt_repair.odb,detailed route alone at 4 threads (stopped),,,,,,,,first pass 13.4 GB at 10% and 34.5 GB at 30% (8 threads: 17.0 and 38.1 GB); stopped 30 minutes in
+hold-probe-order,7c0dc20's route_pre.tcl with hold repaired after setup on r5f-vp's global route,repairs before detailed routing (first round read),12.8,,11.7,,,,,round 1 with setup repaired before hold: FF hold +11.7 ps on the global route against +7.4 ps with hold first; the loop then stopped after one round though hold was under 16 ps (worst_slack read through time_sta_ui)
+c1-pre20,8aa7f03 on c1's global route,repairs before detailed routing with hold to 20 ps (stopped),28.9,,,,,,,hold repair to 20 ps found 22,145 endpoints under it against 4,357 under 16 ps and had added 4.3% of cell area when the route stage was stopped
