@@ -225,3 +225,7 @@ placement, the placement's setup repair, and the scan-chain item of the
 floorplan check. A fault in any of these now shows only in ``make place``.
 The CI run was made from a clone in a folder with no lock beside it, so
 ``signoff`` printed lock as not applicable in both of its runs.
+
+CI at 1e4f737 (``.ci/run`` from a fresh clone with an empty ``HOME``,
+``CI_THREADS=3``) passed in 22.9 minutes, beside the closing run's route
+stage at 12 threads.

@@ -230,3 +230,15 @@ Not done and not checked
   the net at each scan input.
 * The remaining misses before repair are mostly data inputs (3,865 in ck1)
   and memory inputs (845), which the chains do not touch.
+
+On the routed block
+-------------------
+
+On the closing run c1's routed block (runs/c1.rst, ``make leaf-latency``
+on its final database, the placement's estimate of the wires), the gated
+registers arrive 4.8 ps after the free ones at SS (late) and 1.9 ps before
+them at FF (early), and 1,396 of the shift paths of ``clk`` leave their
+clock branch. The block holds 11,228 hold cells (``hold*``), against 26,163
+in r4's final database, so the aim of half of r4's is met. The memories
+stay on the register tree's root level: the worst hold skew of ``clk``,
+-119.5 ps, is from a level-3 memory's clock to a level-3 register.

@@ -311,3 +311,13 @@ e8, and ``place_post.tcl``'s port buffers were not applied. The registers
 with a reset whose copies break rtl were narrowed to two sets of 14 and 13
 (e24, e25) and no further, and e22's random differences were not isolated
 to single copies.
+
+On the routed block
+-------------------
+
+With the RTL of 968d754, the closing run c1's routed block passes equiv in
+every item (``PASS  equiv  6 of 6 items passed``), after the clone step made
+1,137 copies of 244 registers. On its global-routed database rtl left 12,595
+of 30,648 next states and the level-2 memories' ``ce_in`` unproved, with
+112 RTL registers and 1,238 netlist registers without a partner, under the
+``tool:`` row (runs/c1.rst).

@@ -64,3 +64,6 @@ drt-probe-arena,r5f's 5_1_grt_repair.odb with MALLOC_ARENA_MAX=2,detailed route 
 drt-probe-t4,r5f's 5_1_grt_repair.odb,detailed route alone at 4 threads (stopped),,,,,,,,first pass 13.4 GB at 10% and 34.5 GB at 30% (8 threads: 17.0 and 38.1 GB); stopped 30 minutes in
 hold-probe-order,7c0dc20's route_pre.tcl with hold repaired after setup on r5f-vp's global route,repairs before detailed routing (first round read),12.8,,11.7,,,,,round 1 with setup repaired before hold: FF hold +11.7 ps on the global route against +7.4 ps with hold first; the loop then stopped after one round though hold was under 16 ps (worst_slack read through time_sta_ui)
 c1-pre20,8aa7f03 on c1's global route,repairs before detailed routing with hold to 20 ps (stopped),28.9,,,,,,,hold repair to 20 ps found 22,145 endpoints under it against 4,357 under 16 ps and had added 4.3% of cell area when the route stage was stopped
+c1-grt,968d754 (closing run at 7c0dc20 and b9183c5),global route and the repairs before detailed routing (two rounds),6.0,,7.9,0,,,,same placement and tree as r5f-vp (6522 hold cells); the global route of the repaired nets took 22.7 ps of setup and 8.1 ps of FF hold from the repair's own estimate
+c1,968d754 (closing run at 1c30839),detailed route and the sign-off's extraction,11.9,0.0,1.6,,0,,146913,12 threads in 2 h 43 min; 891963 um; router peak 47731 MB and up to 59.9 GB with swap; every slack item passed
+c1-eco,1c30839 on c1's routed block,ECO stage (stopped),14.5,,-10.7,,,,,the ECO's own timing with scan_en free read -10.7 ps at FF at one scan input that the sign-off's shift mode does not miss; one hold buffer and a moved leaf clock buffer sent 3351 nets to the incremental detailed route

@@ -3,18 +3,18 @@ dwt,bench_l1_latency,28
 dwt,bench_l1_latency_max,36
 dwt,bench_lanes,4
 dwt,bench_tile256_cycles,16888
-dwt,cell_area_um2,25765.7
+dwt,cell_area_um2,23678.3
 dwt,core_area_um2,58699.7
 dwt,die_area_um2,59757.6
-dwt,excepted_endpoints,2140
+dwt,excepted_endpoints,2188
 dwt,exceptions,20
-dwt,hold_slack_ns,0.003996
+dwt,hold_slack_ns,0.001604
 dwt,l1_latency_spread,0
 dwt,max_delays_ns,10.888
 dwt,period_ns,0.888
-dwt,power_mw,127.319
-dwt,setup_slack_ns,1e-06
-dwt,synth_cells,138552
+dwt,power_mw,124.943
+dwt,setup_slack_ns,0.011893
+dwt,synth_cells,130644
 dwt,tile256_lane_cycles,67552
-dwt,timed_endpoints,127594
-dwt,wire_length_um,885039
+dwt,timed_endpoints,126548
+dwt,wire_length_um,891963

@@ -87,3 +87,23 @@ before the repair, +2.1 ps after it, 7,461 cells one threshold up, and a
 spread of 70.0 ps. Nothing has been judged after the tree or on a routed
 block: the routed figure adds propagated clocks and the extraction (r4e read
 204.5 ps routed against 196.7 placed).
+
+On the routed block
+-------------------
+
+The closing run c1 (runs/c1.rst) placed the same RTL with both steps and
+reads, on its routed block with the sign-off's SS extraction and propagated
+clocks, a spread of 139.2 ps::
+
+    p01           460               11.9
+    p22           182              151.1
+    p23           169               52.8
+    stage spread: FAIL, 139.2 ps over 28 stages, limit 120 ps
+
+The floor is a placement constraint only, and p01 now carries the block's
+worst setup path (11.9 ps, the same margin as the whole block). The tree
+and the repairs before detailed routing took p01's endpoints down from the
+110 ps floor: they were the endpoints that the setup repair worked on at
+global route (``p01_odd``, ``p01_last_odd``). Holding the floor through the
+tree and global route, or lifting p01 by the same recovery in reverse, was
+not tried. The spread stays listed with this figure (row ``stage-spread``).

@@ -10,7 +10,7 @@ and 3 in serial engines, and the seam state between blocks is held in eight
 single-port SRAM macros. It is one flat ASAP7 block, `dwt`, clocked at
 1.125 GHz (888 ps), with a register file on a 100 MHz APB clock.
 
-<img src="runs/layout.png" alt="routed block, run r4, which r4e changes by one threshold swap: the memory row on the north edge, the keep-out in the south-east corner" width="480">
+<img src="runs/layout.png" alt="routed block of the closing run c1: the memory row on the north edge, the keep-out in the south-east corner" width="480">
 
 The documents are in `doc/`: the specification, the interface specification
 (the contract at the ports), the integration notes and the design review.
@@ -27,25 +27,23 @@ row selects (the setup miss of r4, runs/r4e.rst). The outline stays the one
 frozen at RTL freeze: 273.240 x 218.700 um (59,758 um2 of die). Nothing is
 signed off: only the verdict SIGNOFF PASS signs the block off.
 
-Run r4e is the last block judged by a full sign-off run (runs/r4e.rst). It
-is run r4 (runs/r4.rst, RTL of 59960f0, routed to GDS at 955779b with no
-router violation, 885,038 um; the picture above) after the ECO stage, which
-took setup at SS from -10.5 ps to +0.001 ps by one threshold swap that
-needs no new wire. Its `signoff` run at ae44338, with the pending rows
-written for it, ended `SIGNOFF OPEN dwt (not signed off): 25 passed; open:
-equiv, rtl, goals` (figures in `runs/signoff.csv`). The project's own checks
-on the same database pass, except the stage spread (204.5 ps).
+Run c1 (runs/c1.rst) is `make signoff THREADS=12` from a clean clone with an
+empty build folder, at 1c30839 (the checkout was moved forward three times
+during the run, each time only in files that no stage before that point
+reads). It routed the block with no router violation. The sign-off's
+extraction of the routed block passed every slack item, with setup +11.9 ps
+at SS and hold +1.6 ps at FF. The ECO stage then read a hold miss of
+-10.7 ps at one scan input that the sign-off's `shift` mode does not see,
+because it judges hold with `scan_en` free, and it sent 3,351 nets to an
+incremental detailed route, so it was stopped. The full `signoff` run and
+the project's checks were run on the routed block itself at 1c30839:
 
-The new RTL has been placed twice (runs/spread.rst). On r5's placement
-equiv passes every item, so the 37 unpaired copies are gone, and the stage
-spread is 138.6 ps. On r5f's placement (with the FIFO change) the new
-placement steps, a floor on the level-1 stage inputs and a leakage
-recovery, take the spread from 186.9 ps to 70.0 ps, in the flow's own
-placement stage too (runs/spread.rst). Through the tree and global route
-that placement reads no overflow, setup +29.3 ps at SS and hold +5.9 ps at
-FF after the repairs before detailed routing, whose hold margin is 16 ps
-(runs/r5f.rst). No block with the new RTL has been routed or judged by
-`signoff`.
+    SIGNOFF OPEN dwt (not signed off): 26 passed; open: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks on the same database pass (floorplan, SLVT share 3.1%,
+steering fanout, clone check, scan shift, four-state reset) except the
+level-1 stage-slack spread, 139.2 ps against 120 ps. Figures are in
+`runs/signoff.csv` and runs/c1.rst.
 
 Closed:
 
@@ -53,91 +51,77 @@ Closed:
   model coefficient for coefficient in both filters and both tile sizes. All
   five bench runs pass, with the interior latency 28 cycles for every
   interior coefficient and at most 36 for any.
-* `signoff` passes lock, design, bench, coverage and mutants, and CI runs
-  them with the flow through global placement, the early sign-off and the
-  floorplan check (runs/ci.rst).
-* On r4e's routed block `signoff` passes every item of slack (setup and
-  hold at every corner in both modes), clocks, size, placement, structure,
-  grid, macros, lvs, drc, routing, parasitics, corners, electrical,
-  crossings, gatesim, power, ir, constrained, exceptions and sdc, and the
-  project's floorplan check, SLVT share, steering fanout, clone check, scan
-  shift and four-state reset pass.
-* The ECO stage (`make eco`) is the flow's last stage in `make signoff`. It
-  reads the sign-off's own extractions, takes setup misses by threshold
-  swaps first, which keep every wire, and routes only when a cell moved,
-  was added or changed its layout.
-* equiv: the 37 register copies without a partner all copied registers
-  that hold a constant in their level-2 lane. A copy of a register that
-  changes pairs (runs/equiv.rst). With the lanes' fixed fields no longer
-  registered, r5's placement passes equiv in every item.
-* The tree step restitches the scan chains along the built tree and brings
-  the gated branches to the free registers' insertion delay
-  (runs/clock.rst). On r4's placement the hold cells after the tree went
-  from 19,254 (+5.9% area) to 5,801 (+1.8%), the gated registers from 27.3
-  ps ahead of the free ones to 4.8 ps behind, and every port register to
-  within 17 ps of the mean. r5f's tree, with the new RTL, has 6,579 hold
-  cells (+2.1%), a third of r4's.
+* equiv passes every item on c1's routed block. The 37 register copies that
+  it had left without a partner all copied registers that hold a constant in
+  their level-2 lane, and the RTL no longer registers those fields
+  (runs/equiv.rst).
+* Setup at SS: r4's miss came from the LL1 FIFO's `fourth_index[2]`, which
+  reached its 85 sinks through the read-index multiplexer, so the clone step
+  could not split it. The FIFO now registers its row selects, and c1 reads
+  +11.9 ps at SS with the sign-off's extraction.
+* Clock tree and hold: the tree step restitches the scan chains along the
+  built tree and brings the gated branches to the free registers' insertion
+  delay (runs/clock.rst). On c1's routed block the gated registers arrive
+  4.8 ps after the free ones at SS, and the block holds 11,228 hold cells
+  against r4's 26,163.
+* The ECO stage takes setup and hold misses by threshold swaps first, which
+  keep every wire (runs/r4e.rst, runs/c1.rst).
+* CI runs the flow through global placement with the early sign-off and the
+  floorplan check (runs/ci.rst), and passed through `.ci/run` at 1e4f737.
 
-Open:
+Open (each a row in `signoff/pending`):
 
+* The closing run did not complete as `make signoff` runs it: its ECO stage
+  judges hold with a constraint that the sign-off does not use (row
+  `eco-hold`).
 * rtl: the check cannot pair a single exact copy of a register that
   changes (one copy of level-2 `group_launch[1]` on the floorplan database
-  leaves 2,088 next states unmatched, while equiv proves them all). This is
-  a fault of the command, listed as a `tool:` row in `signoff/pending`, and
+  leaves 2,088 next states unmatched, while equiv proves them all, also with
+  signoff 1.6d). This is a fault of the command, listed as a `tool:` row, and
   the project's clone check (`make clone-check`) stands in for it beside
-  gatesim on the final netlist. r4e leaves 13,073 of 30,911 next states
-  unproved.
-* equiv on r4e (RTL of 59960f0): 627 of 31,269 next states, behind the 37
-  copies above. The new RTL removes them, but no routed block has it yet.
-* The level-1 stage-slack spread is 204.5 ps on r4e's routed block against
-  120 ps. The new placement steps read 70.0 ps at placement on r5f, not yet
-  after the tree or routed.
+  gatesim on the final netlist. On c1 rtl leaves 12,595 of 30,650 next
+  states unproved.
+* The level-1 stage-slack spread is 139.2 ps on c1's routed block against
+  120 ps (r4e: 204.5 ps), from p01 at 11.9 ps, the block's worst setup
+  path, to p22 at 151.1 ps. The placement's floor on the stage inputs held
+  at placement only.
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
-* The CI test took 20.6 minutes at 3 threads at 55957b7 against the 20
-  aimed at, beside a detailed route; the function sign-off's mutants take
-  about 8 of them.
-* Detailed routing peaked at 48.9 GB at 12 threads on r2 to r4, over the
-  48 GB of the machine, and r5f's first pass reached 45.7 GB at 8 threads
-  (`ROUTE_THREADS`, which `make route` now pins). Probes at 4 threads
-  show the memory following the share of the block routed, not the thread
-  count (runs/r5f.rst), so `make signoff` still needs swap here.
-
-* Utilisation is 52.9% at global placement with the new RTL in the outline
-  frozen at RTL freeze, against the specification's 54%: the post-freeze
-  changes removed 2% of the cell area. The floorplan check passes a figure
-  under 54% in that outline, and the miss is listed in `signoff/pending`.
-
+* Detailed routing does not fit 48 GB without swap: on c1 at 12 threads the
+  stage peaked at 48.9 GB resident and up to 59.9 GB with swap. No thread
+  count tried brought it under 42 GB (runs/r5f.rst).
+* Utilisation is 52.9% in the frozen outline against the specification's
+  54%, since the changes after the freeze removed 2% of the cell area.
+* The CI test took 22.9 minutes at 3 threads beside a route stage (20.6 at
+  55957b7) against the 20 aimed at.
 * `make views` on r4e writes every view and hand-off report, but its
   comparison of the timing models with the block fails on outputs: 28
   checks at SS and 42 at FF differ by more than 3 ps, by up to 5.5 ps on
   `l1_data[1]`, whose output buffer drives 2.3 kOhm of wire to its pin
-  (runs/views.rst). The models carry no derate, and with the SDC's derates
-  the inputs read up to 37.1 ps more slack in the model than in the block.
-
-`signoff/pending` lists every open item with its figure and cause.
+  (runs/views.rst). The models carry no derate. c1's views are not made.
 
 ## Targets
 
+Figures from run c1 (routed block, sign-off at 1c30839) unless named.
+
 | target | required | measured | source |
 |---|---|---|---|
-| clock `clk` | 888 ps at SS | met, +0.001 ps at SS after the ECO (r4e); -10.5 ps at 4 endpoints before it (r4); +0.1 ps placed (r5f) | run r4e (signoff slack), run r4, run r5f (placed report) |
-| hold | met at SS and FF | met, +4.0 ps at worst (r4e) | run r4e (signoff slack) |
-| port registers | within 44.4 ps of the mean clock arrival | within it (r4e) | run r4e (signoff clocks) |
-| clock-pin slew | 60 ps at TT | every pin under (r4e) | run r4e (signoff clocks) |
+| clock `clk` | 888 ps at SS | met, +11.9 ps at SS with the sign-off's extraction | run c1 (signoff slack) |
+| hold | met at SS and FF | met, +1.6 ps at FF, +16.4 ps at SS | run c1 (signoff slack) |
+| port registers | within 44.4 ps of the mean clock arrival | within it, 20.3 ps at worst; clock-pin slew 58.2 ps against 60 | run c1 (signoff clocks) |
 | level-1 latency, interior | equal for every coefficient | 28 cycles, every interior coefficient | bench `workload` |
 | level-1 latency, largest | 36 cycles | 36 cycles | bench, every run |
 | 9/7 tile of 256, first to last beat | 16,384 cycles | 16,888 cycles | bench `workload` |
 | tile cycles times lanes | 65,536 at most | 67,552 | bench `workload` |
-| cells | 140,000 planned (the frozen RTL at four lanes); first estimate about 48,000 placed instances | 138,560 after synthesis (RTL of 59960f0), 169,070 on r4e's routed block; 134,195 after synthesis with the RTL of 968d754 | run r4e (signoff record, `make vt-share`), run r5f; the estimate and why it was left: runs/lanes.rst |
-| utilisation and outline | 54%, 1.25:1, fixed at RTL freeze (59,757 to 59,758 um2) | 1.249:1 (273.240 x 218.700 um, 59,758 um2); 53.9% on r4e's routed block (RTL of 59960f0); 52.9% at global placement with the RTL of 968d754, whose changes after the freeze removed 2% of the cell area while the outline stays fixed | floorplan check, run r4e (signoff goals), CI at 55957b7 |
-| level-1 stage-slack spread | 120 ps at most | 204.5 ps routed (r4e, sign-off extraction, propagated clocks); 70.0 ps placed with the new placement steps (r5f) | `make stage-spread`, runs r4e, spread |
-| SLVT share | 35% at most | 9.4% of r4e's routed block's cells | `make vt-share`, run r4e |
-| steering-register fanout | 32 sinks at most | none over 32 on r4e's routed block | `make steering-fanout`, run r4e |
-| router violations | none | none; 885,039 um of wire (r4e) | run r4e (signoff routing) |
-| static IR drop | 3% at most | met (r4e); 2.4% (16.7 mV on VSS) on r3 | runs r4e and r3 (signoff ir) |
-| power | | 127.3 mW on the workload at TT (r4e) | run r4e (signoff power) |
+| cells | 140,000 planned (the frozen RTL at four lanes); first estimate about 48,000 placed instances | 130,644 after synthesis with the RTL of 968d754; 146,913 on c1's routed block | run c1 (signoff record); the estimate and why it was left: runs/lanes.rst |
+| utilisation and outline | 54%, 1.25:1, fixed at RTL freeze (59,757 to 59,758 um2) | 1.249:1 (273.240 x 218.700 um, 59,758 um2); 52.9% | floorplan check, run c1 |
+| level-1 stage-slack spread | 120 ps at most | 139.2 ps (sign-off extraction, propagated clocks); r4e 204.5 ps | `make stage-spread`, run c1 |
+| SLVT share | 35% at most | 3.1% of the cells | `make vt-share`, run c1 |
+| steering-register fanout | 32 sinks at most | none over 32 | `make steering-fanout`, run c1 |
+| router violations | none | none; 891,963 um of wire | run c1 (detailed route) |
+| static IR drop | 3% at most | met, 11.6 mV (1.66%) at worst | run c1 (signoff ir) |
+| power | | 124.9 mW on the workload at TT, 1.2 mW of it leakage | run c1 (signoff power) |
 
 ## Tools
 
@@ -169,5 +153,5 @@ Verilog, KLayout and Python 3.
 | `make picture` | the routed layout as a small PNG (`runs/layout.png`), scaled from the routing view that the flow's final report saves |
 | `make scan-shift`, `reset-x`, `vt-share`, `steering-fanout`, `clone-check`, `stage-spread`, `floorplan-check` | the project's own checks, each on the placed database by default; `make project-checks` runs them all on a final database |
 
-`make` reads `THREADS` (4 by default) for every tool, and `ROUTE_THREADS` (8) for the detailed route. Results go to
+`make` reads `THREADS` (4 by default) for every tool, and `ROUTE_THREADS` (12) for the detailed route. Results go to
 `build/`, and `make views` puts the hand-off views and reports in `build/views/`. Runs and their records are in `runs/`.
