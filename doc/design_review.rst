@@ -378,3 +378,12 @@ These were found while testing and are not covered yet.
   output buffer sits far from its pin (``l1_data[1]``, 2.3 kOhm of wire on
   r4e), and the models carry no on-chip-variation derate
   (runs/views.rst).
+* The ECO stage judges hold with the ``func`` SDC and ``scan_en`` free. On
+  c1's routed block it read -10.7 ps at FF at a scan input where the
+  sign-off's ``shift`` mode reads no miss, added a buffer and sent 3,351
+  nets to an incremental detailed route, which was stopped. Until it judges
+  each mode as the sign-off does, ``make signoff`` cannot finish on this
+  block.
+* The memories stay on the register tree's root level. On c1 the worst
+  hold skew of ``clk``, -119.5 ps, runs from a level-3 memory's clock to a
+  level-3 register.

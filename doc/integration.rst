@@ -375,8 +375,8 @@ Known misses
 ------------
 
 Every figure above that is marked r4e is that of the routed block of the
-RTL of commit 59960f0. No block with the present RTL has been routed, so
-none of its views exists yet.
+RTL of commit 59960f0. The present RTL has been routed in run c1, but its
+views have not been made yet.
 
 * The comparison fails on outputs at both corners on r4e: 28 checks at SS
   and 42 at FF, on ``l1_data``, ``l1_tag``, ``l1_linkup`` and

@@ -67,3 +67,4 @@ c1-pre20,8aa7f03 on c1's global route,repairs before detailed routing with hold 
 c1-grt,968d754 (closing run at 7c0dc20 and b9183c5),global route and the repairs before detailed routing (two rounds),6.0,,7.9,0,,,,same placement and tree as r5f-vp (6522 hold cells); the global route of the repaired nets took 22.7 ps of setup and 8.1 ps of FF hold from the repair's own estimate
 c1,968d754 (closing run at 1c30839),detailed route and the sign-off's extraction,11.9,0.0,1.6,,0,,146913,12 threads in 2 h 43 min; 891963 um; router peak 47731 MB and up to 59.9 GB with swap; every slack item passed
 c1-eco,1c30839 on c1's routed block,ECO stage (stopped),14.5,,-10.7,,,,,the ECO's own timing with scan_en free read -10.7 ps at FF at one scan input that the sign-off's shift mode does not miss; one hold buffer and a moved leaf clock buffer sent 3351 nets to the incremental detailed route
+eco-hold-test,785dc18's eco.tcl on r4e's routed block with ECO_HOLD_MARGIN=10,ECO stage analysis only,0.0,,10.3,,,,,28 hold threshold swaps took FF hold from +4.0 to +10.3 ps with setup unchanged; no cell moved or added; before arrivals and delays were invalidated the worst slack read a setup miss of -593.4 ps that no path had
