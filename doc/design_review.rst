@@ -387,3 +387,14 @@ These were found while testing and are not covered yet.
 * The memories stay on the register tree's root level. On c1 the worst
   hold skew of ``clk``, -119.5 ps, runs from a level-3 memory's clock to a
   level-3 register.
+* The ECO stage moved a leaf clock buffer whose clock-pin slew at SS was
+  over its own margin of 55 ps while the sign-off read 58.2 ps at TT
+  against 60, a change that needs the incremental detailed route. It now
+  moves or adds cells only where the sign-off's run on the routed block
+  fails slack, clocks or electrical, and it takes shift paths as the
+  sign-off's ``shift`` mode does only through that run: the flow's timer
+  can't time a clock gate whose SE is held high. Neither change has run on
+  a routed block (runs/c2.rst).
+* A sampler of the router's memory looked for the process name
+  ``openroad`` while the router runs as ``openroad.bin``, and read zero
+  through c2 without failing.

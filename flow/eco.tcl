@@ -1,16 +1,19 @@
 # ECO on the routed block, as a stage of its own (make eco). It reads the final database of the
-# base run with the parasitics that the sign-off extracted for each corner, mends slew, port
-# skew, clock slew and far input buffers, repairs hold (shift paths too) and then setup,
-# legalises only the new, resized and moved cells, destroys the wires of their nets and of
-# their neighbours' nets, and writes the global route as 6_0_eco_grt.odb of the eco variant.
-# eco_route.tcl routes it in detail and fills it.
+# base run with the parasitics that the sign-off extracted for each corner and judges it as the
+# sign-off's func mode does. Threshold swaps, which keep every wire, take setup and hold under
+# their margins and bring the level-1 stages with most slack toward the rest. Where the sign-off's
+# run on the routed block failed slack, clocks or electrical, it also mends slew, port skew, clock
+# slew and far input buffers and repairs hold and setup with new cells, legalises only the new,
+# resized and moved cells, destroys the wires of their nets and of their neighbours' nets, and
+# writes the global route as 6_0_eco_grt.odb of the eco variant, which eco_route.tcl routes in
+# detail and fills. Swaps alone are listed for eco_swap.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] repairs.tcl]
 load_design 6_final.odb 6_final.sdc
 
-repair_constraints
-
-# the sign-off names its extractions by corner: SS for the flow's slow corner, FF for the fast one
+# the sign-off names its extractions by corner: SS for the flow's slow corner, FF for the fast one.
+# They are read before the constraints, as the sign-off reads them, so that the port budgets
+# count from the extracted tree.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 foreach {corner extraction} {slow SS fast FF} {
   set spef [file join $spef_dir $extraction.spef]
@@ -18,6 +21,39 @@ foreach {corner extraction} {slow SS fast FF} {
     error "eco: no extracted parasitics for the $corner corner at $spef"
   }
   read_spef -corner $corner $spef
+}
+
+repair_constraints
+# Timing is judged as the sign-off's func mode judges it, with scan_en held low. The repairs
+# before detailed routing leave scan_en free, so that shift paths get hold repair; on c1's routed
+# block that read -10.7 ps at FF at a scan input where the sign-off's shift mode, with every
+# clock gate open (scan_mode high), reads no miss. The flow's timer can't take shift mode as the
+# sign-off does (a clock gate whose SE is held high passes no edge in it), so shift paths are left
+# to the sign-off's shift mode, and a miss there stays a sign-off miss.
+set_case_analysis 0 [get_ports scan_en]
+
+# Changes that move or add cells need the incremental detailed route, which costs about a whole
+# detailed route on this block (c1: 3,351 nets from one hold buffer and one moved clock buffer).
+# They are made only where the sign-off's run on the routed block (ECO_ROUTED_REPORT) failed
+# slack, clocks or electrical; otherwise the stage makes threshold swaps alone.
+set layout_repairs 1
+if {[info exists ::env(ECO_ROUTED_REPORT)] && $::env(ECO_ROUTED_REPORT) ne ""} {
+  package require json
+  set file [open $::env(ECO_ROUTED_REPORT)]
+  set report [json::json2dict [read $file]]
+  close $file
+  set failed {}
+  foreach check {slack clocks electrical} {
+    if {![dict exists $report checks $check status]} {
+      error "eco: the routed sign-off report $::env(ECO_ROUTED_REPORT) has no $check check"
+    }
+    set status [dict get $report checks $check status]
+    puts "eco: routed sign-off $check: $status"
+    if {$status ne "pass"} {
+      lappend failed $check
+    }
+  }
+  set layout_repairs [llength $failed]
 }
 
 repair_report before
@@ -43,6 +79,16 @@ set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN)
 if {[sta::worst_slack -corner fast -min] < $margin || [sta::worst_slack -corner slow -min] < $margin} {
   repair_hold_swaps $margin 10
   repair_report "after hold threshold swaps"
+}
+
+# the level-1 stages with most slack brought toward the rest, by swaps alone
+set spread_limit [expr {[info exists ::env(ECO_SPREAD_LIMIT)] ? $::env(ECO_SPREAD_LIMIT) : 120}]
+set spread_margin [expr {[info exists ::env(ECO_SPREAD_MARGIN)] ? $::env(ECO_SPREAD_MARGIN) : 15}]
+puts "eco: [repair_stage_spread $spread_limit $spread_margin 10] threshold swaps for the stage spread"
+repair_report "after stage spread swaps"
+
+if {!$layout_repairs} {
+  puts "eco: the routed block passed slack, clocks and electrical at the sign-off; no cell is moved or added"
 }
 
 # Slew. The nets over the limit are long runs from one strong buffer (up to 90 x 147 um), and
@@ -94,51 +140,56 @@ proc buffer_tree {net loads} {
   return $joined
 }
 
-set slew_nets {}
-report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_slew_before.rpt
-set report [open $::env(REPORTS_DIR)/eco_slew_before.rpt]
-foreach line [split [read $report] \n] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
-    if {[lsearch -exact $slew_nets $net] < 0} {
-      lappend slew_nets $net
+if {$layout_repairs} {
+  set slew_nets {}
+  report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_slew_before.rpt
+  set report [open $::env(REPORTS_DIR)/eco_slew_before.rpt]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      if {[lsearch -exact $slew_nets $net] < 0} {
+        lappend slew_nets $net
+      }
     }
   }
-}
-close $report
-set ::split 0
-foreach name $slew_nets {
-  set loads {}
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  close $report
+  set ::split 0
+  foreach name $slew_nets {
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set first $::split
+    buffer_tree $name $loads
+    puts "eco: net $name, [llength $loads] loads, [expr {$::split - $first}] buffers"
   }
-  set first $::split
-  buffer_tree $name $loads
-  puts "eco: net $name, [llength $loads] loads, [expr {$::split - $first}] buffers"
-}
-repair_report "after slew buffers"
+  repair_report "after slew buffers"
 
-repair_port_registers 40
-repair_report "after port registers"
-repair_clock_buffers 55
-repair_report "after clock buffers"
-repair_input_buffers 20
-repair_report "after input buffers"
-# hold and the rest of setup only where the extraction reads a miss
-if {[sta::worst_slack -corner fast -min] < 0 || [sta::worst_slack -corner slow -min] < 0} {
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_port_registers 40
+  repair_report "after port registers"
+  repair_clock_buffers 55
+  repair_report "after clock buffers"
+  repair_input_buffers 20
+  repair_report "after input buffers"
+  # hold and the rest of setup only where the extraction reads a miss
+  if {[sta::worst_slack -corner fast -min] < 0 || [sta::worst_slack -corner slow -min] < 0} {
+    repair_timing -hold -hold_margin $margin -verbose
+  }
+  if {[sta::worst_slack -corner slow -max] < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  }
+  repair_report "after repair_timing"
+  repair_delay_cells -1 eco
+  set rerouted $::repair_rerouted
+  set moved $::repair_moved
+  repair_report "after delay cells"
+} else {
+  set rerouted {}
+  set moved {}
 }
-if {[sta::worst_slack -corner slow -max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-}
-repair_report "after repair_timing"
-repair_delay_cells -1 eco
-set rerouted $::repair_rerouted
-set moved $::repair_moved
-repair_report "after delay cells"
 
 # A cell that only changed its threshold voltage keeps its place and its wires.
 proc layout_name {master} {

@@ -180,22 +180,33 @@ signoff-early:
 
 # The whole block from the RTL: the flow to GDS, the sign-off's extraction of the routed block,
 # the ECO stage with it as the last stage, then the full sign-off run and the project's own checks
-# on the ECO's database. The first run judges only slack, so its verdict is not the block's.
+# on the ECO's database. The first run judges only slack, clocks and electrical, whose verdicts
+# tell the ECO stage whether it may move or add cells; its verdict is not the block's. The
+# project's checks but the stage spread run beside the full sign-off; the stage spread waits for
+# the sign-off's extraction of the final database.
+PROJECT_CHECKS_LOG = $(BUILD)/project_checks.log
 signoff: finish
-	-signoff run signoff/dwt.toml -j $(THREADS) --only parasitics,slack --out $(BUILD)/signoff/routed
+	-signoff run signoff/dwt.toml -j $(THREADS) --only parasitics,slack,clocks,electrical --out $(BUILD)/signoff/routed
 	test -f $(BUILD)/signoff/routed/parasitics/SS.spef && test -f $(BUILD)/signoff/routed/parasitics/FF.spef
-	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
+	test -f $(BUILD)/signoff/routed/report.json
+	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BUILD)/signoff/routed/parasitics \
+		ECO_ROUTED_REPORT=$(abspath $(BUILD))/signoff/routed/report.json
 	status=0; \
+	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=eco SPREAD_CHECK=0 >$(PROJECT_CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/dwt.toml -D variant=eco -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=eco \
-		SPREAD_SPEF=$(BUILD)/signoff/dwt/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory stage-spread FLOW_VARIANT=eco SPREAD_DB=$(ECO_RESULTS)/6_final.odb \
+		SPREAD_SPEF=$(abspath $(BUILD))/signoff/dwt/parasitics/SS.spef || { echo "project check failed: stage-spread"; status=1; }; \
+	wait $$checks || status=1; \
+	cat $(PROJECT_CHECKS_LOG); \
 	exit $$status
 
 # the project's own checks on one final database, each run even where one before it fails
+# (SPREAD_CHECK=0 leaves the stage spread out, for a run beside the sign-off)
 CHECK_FINAL = $(FLOW_RESULTS)/6_final.odb
+SPREAD_CHECK ?= 1
 project-checks:
 	status=0; \
-	for check in "stage-spread SPREAD_DB=$(CHECK_FINAL) SPREAD_SPEF=$(SPREAD_SPEF)" \
+	for check in $(if $(filter 1,$(SPREAD_CHECK)),"stage-spread SPREAD_DB=$(CHECK_FINAL) SPREAD_SPEF=$(SPREAD_SPEF)") \
 	    "floorplan-check CHECK_DB=$(CHECK_FINAL)" "vt-share VT_SHARE_DB=$(CHECK_FINAL)" \
 	    "steering-fanout STEERING_DB=$(CHECK_FINAL)" "clone-check CLONE_DB=$(CHECK_FINAL)" \
 	    "scan-shift SCAN_DB=$(CHECK_FINAL)" reset-x; do \

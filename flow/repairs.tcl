@@ -315,3 +315,111 @@ proc repair_hold_swaps {target setup_floor} {
   sta::delays_invalid
   return $swapped
 }
+
+# Level-1 stage balance on the routed block. The specification bounds the spread of the level-1
+# stages' worst setup slack (p<NN>_ registers under u_level1, at SS) at 120 ps; the project's
+# check (scripts/stage_spread.tcl) reads it with the sign-off's extraction. Stages far above
+# the lowest are brought down by moving cells on their worst path one threshold up, which saves
+# leakage and needs no new wire. A swap stands only where every path through the cell keeps at
+# least `floor` ps above the lowest stage (and above zero), so that the lowest stage and the
+# block's worst path are not touched.
+proc stage_inputs {} {
+  set inputs [dict create]
+  foreach cell [get_cells *] {
+    if {![regexp {^u_level1\.(.*\.)?p([0-9][0-9])_} [get_full_name $cell] -> - stage]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        dict lappend inputs $stage $pin
+      }
+    }
+  }
+  return $inputs
+}
+
+proc stage_slacks {inputs} {
+  set worst [dict create]
+  dict for {stage pins} $inputs {
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack > 1e29} continue
+      if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
+        dict set worst $stage $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc stage_report {label slacks} {
+  set lo [tcl::mathfunc::min {*}[dict values $slacks]]
+  set hi [tcl::mathfunc::max {*}[dict values $slacks]]
+  set stages [lmap stage [lsort [dict keys $slacks]] {format "p%s %.1f" $stage [dict get $slacks $stage]}]
+  puts [format "repair: stage spread %s, %.1f ps (%.1f to %.1f): %s" $label [expr {$hi - $lo}] $lo $hi \
+    [join $stages ", "]]
+}
+
+proc repair_stage_spread {limit margin floor} {
+  set inputs [stage_inputs]
+  if {![dict size $inputs]} {
+    error "repair: no p<NN>_ register under u_level1"
+  }
+  set slacks [stage_slacks $inputs]
+  stage_report before $slacks
+  set swapped 0
+  for {set round 0} {$round < 8} {incr round} {
+    set lo [tcl::mathfunc::min {*}[dict values $slacks]]
+    set target [expr {$lo + $limit - $margin}]
+    set keep [expr {max($lo, 0) + $floor}]
+    # the points of each high stage's worst path are read in full first, since each
+    # find_timing_paths frees the last
+    set candidates {}
+    dict for {stage slack} $slacks {
+      if {$slack <= $target} continue
+      set path [lindex [find_timing_paths -path_delay max -scenes slow -to [dict get $inputs $stage] \
+        -group_path_count 1 -endpoint_path_count 1] 0]
+      set start [get_full_name [get_property $path startpoint]]
+      set data 0
+      set outputs {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq $start} {
+          set data 1
+        }
+        if {!$data || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+        if {[slower_master [get_property $cell ref_name]] eq ""} continue
+        lappend outputs [get_full_name $pin]
+      }
+      lappend candidates [list $stage [lreverse $outputs]]
+    }
+    if {![llength $candidates]} break
+    set made 0
+    foreach candidate $candidates {
+      lassign $candidate stage outputs
+      foreach name $outputs {
+        if {[tcl::mathfunc::min {*}[lmap pin [dict get $inputs $stage] {get_property $pin slack_max}]] <= $target} break
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < $keep + 5} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        set slower [slower_master [$master getName]]
+        if {$slower eq ""} continue
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        if {[get_property $pin slack_max] < $keep} {
+          $inst swapMaster $master
+          continue
+        }
+        incr made
+      }
+    }
+    incr swapped $made
+    sta::arrivals_invalid
+    sta::delays_invalid
+    set slacks [stage_slacks $inputs]
+    puts "repair: stage spread round $round, [llength $candidates] stages over [format %.1f $target] ps, $made threshold swaps"
+    if {!$made} break
+  }
+  stage_report after $slacks
+  return $swapped
+}

@@ -68,3 +68,6 @@ c1-grt,968d754 (closing run at 7c0dc20 and b9183c5),global route and the repairs
 c1,968d754 (closing run at 1c30839),detailed route and the sign-off's extraction,11.9,0.0,1.6,,0,,146913,12 threads in 2 h 43 min; 891963 um; router peak 47731 MB and up to 59.9 GB with swap; every slack item passed
 c1-eco,1c30839 on c1's routed block,ECO stage (stopped),14.5,,-10.7,,,,,the ECO's own timing with scan_en free read -10.7 ps at FF at one scan input that the sign-off's shift mode does not miss; one hold buffer and a moved leaf clock buffer sent 3351 nets to the incremental detailed route
 eco-hold-test,785dc18's eco.tcl on r4e's routed block with ECO_HOLD_MARGIN=10,ECO stage analysis only,0.0,,10.3,,,,,28 hold threshold swaps took FF hold from +4.0 to +10.3 ps with setup unchanged; no cell moved or added; before arrivals and delays were invalidated the worst slack read a setup miss of -593.4 ps that no path had
+c2,968d754 (closing run at 7c03446),detailed route (stopped),,,,,,,,new machine; global route 1142300 um and the first pass's 53801 violations as c1; stopped 82 min into the detailed route at 48.5 GB resident and 9.2 GB of swap because the session could not land the rest
+c2-spread-probe,968d754 with the ECO's stage-spread swaps,global route (placement parasitics),-1.1,,-1.6,,,,,level-1 spread 116.9 ps before and 105.0 ps after 4 threshold swaps on the worst paths of p19 p22 p07; block setup and hold unchanged; not a routed figure
+ci-7c03446,968d754,CI (.ci/run),,,,,,,,every step passed in 21 minutes at CI_THREADS=3 on the new machine beside c2

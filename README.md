@@ -45,6 +45,16 @@ steering fanout, clone check, scan shift, four-state reset) except the
 level-1 stage-slack spread, 139.2 ps against 120 ps. Figures are in
 `runs/signoff.csv` and runs/c1.rst.
 
+Since c1 the ECO stage judges timing with `scan_en` held low, as the
+sign-off's `func` mode does, makes threshold swaps alone (hold and setup
+margins, and the level-1 stages with most slack brought toward the rest)
+unless the sign-off's run on the routed block fails slack, clocks or
+electrical, and the project's checks run beside the full sign-off. None of
+this has run on a routed block yet. The closing run c2 at 7c03446
+(runs/c2.rst) repeated c1's stages on a new machine up to the detailed
+route, and was stopped there because the session could not wait for its
+last three hours; make signoff has not completed as written.
+
 Closed:
 
 * The RTL is complete at full size with four lanes and matches the reference
@@ -84,7 +94,9 @@ Open (each a row in `signoff/pending`):
 * The level-1 stage-slack spread is 139.2 ps on c1's routed block against
   120 ps (r4e: 204.5 ps), from p01 at 11.9 ps, the block's worst setup
   path, to p22 at 151.1 ps. The placement's floor on the stage inputs held
-  at placement only.
+  at placement only. The ECO's new threshold swaps took the spread from
+  116.9 to 105.0 ps on c2's global route (placement parasitics), not yet on
+  a routed block.
 * The tile of 256 enters in 16,888 cycles, not 16,384, and the goal of tile
   cycles times lanes (65,536) is missed at 67,552. The flush at the right
   and bottom edges is needed at four lanes, and two lanes are not built.
@@ -93,8 +105,9 @@ Open (each a row in `signoff/pending`):
   count tried brought it under 42 GB (runs/r5f.rst).
 * Utilisation is 52.9% in the frozen outline against the specification's
   54%, since the changes after the freeze removed 2% of the cell area.
-* The CI test took 22.9 minutes at 3 threads beside a route stage (20.6 at
-  55957b7) against the 20 aimed at.
+* The CI test took 21 minutes at 3 threads at 7c03446 on a new machine
+  (22.9 at 1e4f737 beside a route stage, 20.6 at 55957b7) against the 20
+  aimed at.
 * `make views` on r4e writes every view and hand-off report, but its
   comparison of the timing models with the block fails on outputs: 28
   checks at SS and 42 at FF differ by more than 3 ps, by up to 5.5 ps on
