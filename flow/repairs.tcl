@@ -263,6 +263,47 @@ proc slower_master {master} {
   return ""
 }
 
+# The output pins of a path's cells that have a slower threshold, nearest the endpoint first. The
+# points begin with the launch clock's tree, whose cells are left alone; with `sequential` 0 the
+# launching register is left alone too.
+proc path_swap_outputs {path sequential} {
+  set start [get_full_name [get_property $path startpoint]]
+  set data 0
+  set outputs {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_full_name $pin] eq $start} {
+      set data 1
+    }
+    if {!$data || [get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {!$sequential && [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+    if {[slower_master [get_property $cell ref_name]] eq ""} continue
+    lappend outputs [get_full_name $pin]
+  }
+  return [lreverse $outputs]
+}
+
+# One threshold up for the cell that drives `pin`, kept only where the setup slack at the pin stays
+# at `floor` ps or more; a pin already within 5 ps of the floor is left alone. Returns 1 if kept.
+proc swap_slower {pin floor} {
+  if {[get_property $pin slack_max] < $floor + 5} {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [$inst getMaster]
+  set slower [slower_master [$master getName]]
+  if {$slower eq ""} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $slower]
+  if {[get_property $pin slack_max] < $floor} {
+    $inst swapMaster $master
+    return 0
+  }
+  return 1
+}
+
 proc repair_hold_swaps {target setup_floor} {
   set swapped 0
   for {set pass 0} {$pass < 6} {incr pass} {
@@ -270,39 +311,16 @@ proc repair_hold_swaps {target setup_floor} {
     set candidates {}
     foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
         -endpoint_path_count 1 -slack_max $target] {
-      # the points begin with the launch clock's tree, whose cells are left alone
-      set start [get_full_name [get_property $path startpoint]]
-      set data 0
-      set outputs {}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_full_name $pin] eq $start} {
-          set data 1
-        }
-        if {!$data || [get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        if {[slower_master [get_property $cell ref_name]] eq ""} continue
-        lappend outputs [get_full_name $pin]
-      }
-      lappend candidates [list [get_full_name [get_property $path endpoint]] [lreverse $outputs]]
+      lappend candidates [list [get_full_name [get_property $path endpoint]] [path_swap_outputs $path 1]]
     }
     set made 0
     foreach candidate $candidates {
       lassign $candidate endpoint outputs
       foreach name $outputs {
-        set pin [get_pins $name]
-        if {[get_property $pin slack_max] < $setup_floor + 5} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [$inst getMaster]
-        set slower [slower_master [$master getName]]
-        if {$slower eq ""} continue
-        $inst swapMaster [[ord::get_db] findMaster $slower]
-        if {[get_property $pin slack_max] < $setup_floor} {
-          $inst swapMaster $master
-          continue
+        if {[swap_slower [get_pins $name] $setup_floor]} {
+          incr made
+          break
         }
-        incr made
-        break
       }
     }
     incr swapped $made
@@ -377,21 +395,7 @@ proc repair_stage_spread {limit margin floor} {
       if {$slack <= $target} continue
       set path [lindex [find_timing_paths -path_delay max -scenes slow -to [dict get $inputs $stage] \
         -group_path_count 1 -endpoint_path_count 1] 0]
-      set start [get_full_name [get_property $path startpoint]]
-      set data 0
-      set outputs {}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_full_name $pin] eq $start} {
-          set data 1
-        }
-        if {!$data || [get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
-        if {[slower_master [get_property $cell ref_name]] eq ""} continue
-        lappend outputs [get_full_name $pin]
-      }
-      lappend candidates [list $stage [lreverse $outputs]]
+      lappend candidates [list $stage [path_swap_outputs $path 0]]
     }
     if {![llength $candidates]} break
     set made 0
@@ -399,18 +403,9 @@ proc repair_stage_spread {limit margin floor} {
       lassign $candidate stage outputs
       foreach name $outputs {
         if {[tcl::mathfunc::min {*}[lmap pin [dict get $inputs $stage] {get_property $pin slack_max}]] <= $target} break
-        set pin [get_pins $name]
-        if {[get_property $pin slack_max] < $keep + 5} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [$inst getMaster]
-        set slower [slower_master [$master getName]]
-        if {$slower eq ""} continue
-        $inst swapMaster [[ord::get_db] findMaster $slower]
-        if {[get_property $pin slack_max] < $keep} {
-          $inst swapMaster $master
-          continue
+        if {[swap_slower [get_pins $name] $keep]} {
+          incr made
         }
-        incr made
       }
     }
     incr swapped $made

@@ -50,3 +50,8 @@ CI on the new machine
 ``.ci/run`` at 7c03446 from a fresh clone, with an empty HOME and a bare
 environment (``CI_THREADS=3``, beside c2's first stages): every step passed,
 in 21 minutes.
+
+The swap steps were then written as shared procedures (``path_swap_outputs``
+and ``swap_slower`` in flow/repairs.tcl). On the same database the probe gave
+the same 4 spread swaps and 105.0 ps, and the hold swaps to 5 ps found 11
+endpoints and made no swap with both the procedure of 7c03446 and the new one.
