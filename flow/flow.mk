@@ -153,6 +153,7 @@ views-reports:
 CI_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-flow:
 	$(ORFS) 3_3_place_gp GPL_TIMING_DRIVEN=0
+	test -s $(FLOW_WORK)/logs/asap7/dwt/$(FLOW_VARIANT)/2_1_floorplan.log || { echo "ci-flow: FAIL, no floorplan log to read"; exit 1; }
 	! grep -E "STA-[0-9]+\] ((port|pin|cell|net|clock|instance|lib cell) '.*' not found|no valid objects)" \
 		$(FLOW_WORK)/logs/asap7/dwt/$(FLOW_VARIANT)/2_1_floorplan.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_gates.tcl RUN_LOG_NAME_STEM=flow_gates \

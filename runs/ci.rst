@@ -83,6 +83,17 @@ with an empty HOME.
        a detailed route at 8 threads; the floorplan check judged the
        keep-out by cell centres and passed utilisation in the frozen outline
      - 21 min
+   * - 7c03446
+     - every step passed through ``.ci/run`` (``CI_THREADS=3``, fresh
+       clone, empty HOME, bare environment) on a new machine, beside the
+       first stages of run c2
+     - 21 min
+   * - 0742142 with the side-by-side CI target (committed next)
+     - every step passed through ``.ci/run`` (``CI_THREADS=3``, fresh
+       clone, empty HOME, bare environment), with the function sign-off and
+       the flow through global placement side by side at 2 threads each,
+       beside the global placement of run c3 at 12 threads
+     - 15 min 46 s
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers
@@ -229,3 +240,39 @@ The CI run was made from a clone in a folder with no lock beside it, so
 CI at 1e4f737 (``.ci/run`` from a fresh clone with an empty ``HOME``,
 ``CI_THREADS=3``) passed in 22.9 minutes, beside the closing run's route
 stage at 12 threads.
+
+The function sign-off and the flow side by side
+-----------------------------------------------
+
+At 7c03446 the test still took 21 minutes at 3 threads: about 10.5 minutes
+of function sign-off, then about 8 of flow through global placement, then
+3.5 of early sign-off. The two middle steps share no file: the function
+sign-off writes only ``build/signoff/function`` and the flow only
+``build/flow/base``. ``make ci`` now runs them side by side, each at half
+the thread count rounded up (2 and 2 at ``CI_THREADS=3``), with the function
+sign-off's output shown when both have ended, and fails if either fails. The
+flow's single-threaded synthesis then overlaps the mutants' simulations.
+``make -j2`` was tried first and stopped at once, because the flow's own
+makefile is not safe under a job server (``No rule to make target
+2_1_floorplan.sdc``), so the two steps are started from the shell.
+
+In the run of this change (``.ci/run``, ``CI_THREADS=3``, fresh clone, empty
+HOME, bare environment, beside run c3's global placement at 12 threads) the
+flow with its gates ended after about 12 minutes and the function sign-off
+after about 19, with mutants at 728 s at 2 threads (2 of 2 items passed),
+and the whole test took 15 min 46 s against the 20 aimed at. Every check
+ran as before: lock, design, bench, coverage, mutants, the flow gates, the
+early sign-off (lock, placement, constrained, exceptions, sdc) and the
+floorplan check without its scan-chain item.
+
+The side-by-side target was run once each with stand-ins for ``signoff``
+and for the flow's makefile (a scratch copy, ``make ci THREADS=3``): a
+failing function sign-off, a failing flow and a flow that leaves no
+floorplan log each end the test with exit status 2 and name the step
+(``ci: the function sign-off failed``, ``ci: the flow through global
+placement failed``, ``ci-flow: FAIL, no floorplan log to read``), and with
+both passing it ends with 0. The last case is new: the flow's gate on
+constraints that match nothing grepped the floorplan log and passed when
+the log was missing, so it now fails first on a missing or empty log. That
+guard was added after the timed run above and was run only with the
+stand-ins.

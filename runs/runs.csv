@@ -71,3 +71,4 @@ eco-hold-test,785dc18's eco.tcl on r4e's routed block with ECO_HOLD_MARGIN=10,EC
 c2,968d754 (closing run at 7c03446),detailed route (stopped),,,,,,,,new machine; global route 1142300 um and the first pass's 53801 violations as c1; stopped 82 min into the detailed route at 48.5 GB resident and 9.2 GB of swap because the session could not land the rest
 c2-spread-probe,968d754 with the ECO's stage-spread swaps,global route (placement parasitics),-1.1,,-1.6,,,,,level-1 spread 116.9 ps before and 105.0 ps after 4 threshold swaps on the worst paths of p19 p22 p07; block setup and hold unchanged; not a routed figure
 ci-7c03446,968d754,CI (.ci/run),,,,,,,,every step passed in 21 minutes at CI_THREADS=3 on the new machine beside c2
+ci-0742142-side,968d754,CI (.ci/run),,,,,,,,every step passed in 15 min 46 s at CI_THREADS=3 with the function sign-off and the flow side by side at 2 threads each; beside c3's global placement
