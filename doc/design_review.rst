@@ -398,3 +398,7 @@ These were found while testing and are not covered yet.
 * A sampler of the router's memory looked for the process name
   ``openroad`` while the router runs as ``openroad.bin``, and read zero
   through c2 without failing.
+* The CI flow's gate on constraints that match nothing grepped the
+  floorplan log with ``! grep``, which passes when the log is missing. It
+  now fails first on a missing or empty log (seen with a stand-in flow,
+  runs/ci.rst).

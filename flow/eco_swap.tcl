@@ -17,7 +17,9 @@ set list [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt]
 set swapped 0
 foreach line [split [string trim [read $list]] \n] {
   if {$line eq ""} continue
-  lassign $line name master_name
+  # words as written: an instance name keeps its escaped brackets (p09_d1\[6\]), which a Tcl
+  # list would strip, and findInst then finds no cell
+  lassign [regexp -all -inline {\S+} $line] name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
