@@ -209,16 +209,20 @@ Power
 21.6 um pitch: 13 upright straps a net on M9 and 10 level straps a net on
 M8. The chip's grid joins them on either layer. The specification limits
 static IR drop to 3% of 0.63 V (18.9 mV) on each rail. Fed over its own
-supply pins, r4e drops 10.1 mV on ``VDD`` and 10.8 mV on ``VSS`` with the
-workload's power at TT (127.3 mW), so the chip's grid may drop at most
-8.8 mV on ``VDD`` and 8.1 mV on ``VSS`` up to the pins.
+supply pins, the closing run c3's final block drops 10.6 mV on ``VDD`` and
+11.6 mV on ``VSS`` with the workload's power at TT (124.9 mW), so the
+chip's grid may drop at most 8.3 mV on ``VDD`` and 7.3 mV on ``VSS`` up to
+the pins (r4e: 10.1 and 10.8 mV).
 
 Timing at the ports
 -------------------
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip must balance its own registers on ``clk`` and
-``apb_pclk`` to that arrival. The table gives it for r4e, with the
+``apb_pclk`` to that arrival. On c3's final block the sign-off reads the
+mean arrival of ``clk`` at 517.7 ps at SS, 386.0 ps at TT and 311.9 ps at
+FF, and of ``apb_pclk`` at 68.2, 50.7 and 40.9 ps; the chip balances to
+these. The table gives the same figures for r4e, with the
 sign-off's extraction, propagated clocks and the 5% derates. The timing
 models carry the spread of the arrivals as clock-tree paths, without
 derates.
@@ -375,10 +379,18 @@ Known misses
 ------------
 
 Every figure above that is marked r4e is that of the routed block of the
-RTL of commit 59960f0. The present RTL has been routed in run c1, but its
-views have not been made yet.
+RTL of commit 59960f0. The views handed over are those of the closing run
+c3 (RTL of 968d754, runs/c3.rst), made by ``make views`` from its final
+database; the pin positions and the model's earliest and latest registers
+above were not read again from it.
 
-* The comparison fails on outputs at both corners on r4e: 28 checks at SS
+* The block is not signed off: the sign-off leaves rtl open (a fault of the
+  check, which the project's clone check and gatesim stand in for) and the
+  goal on tile cycles times lanes (67,552 against 65,536).
+* On c3 the comparison fails at 4 output checks at each corner, on
+  ``l1_tag[0]`` and ``s_axis_tready``, by up to 4.3 ps at SS and 5.7 ps at
+  FF (``s_axis_tready`` hold); the inputs agree within 0.1 ps.
+* The comparison failed on outputs at both corners on r4e: 28 checks at SS
   and 42 at FF, on ``l1_data``, ``l1_tag``, ``l1_linkup`` and
   ``s_axis_tready``. There the model's clock-to-output arrival is early by
   up to 4.5 ps at SS and 5.5 ps at FF (``l1_data[1]``), for setup and hold
@@ -405,5 +417,5 @@ views have not been made yet.
   the same file.
 * The sign-off run states IR drop as a share of 0.7 V, the supply of its
   power run, where the specification takes 0.63 V.
-* On r4e the level-1 stage-slack spread is 204.5 ps against 120 ps, which
-  ``stage_spread.rpt`` shows.
+* The level-1 stage-slack spread was 204.5 ps against 120 ps on r4e; on c3
+  it is 105.2 ps, within the limit, as ``stage_spread.rpt`` shows.

@@ -89,3 +89,25 @@ Not judged or not checked:
   differs from the shift figures of the sign-off's report.json, which
   repeat the func ones (13.2 ps, 4.0 ps). The cause was not looked into.
 * No chip-level run reads the views.
+
+The views of the closing run c3
+-------------------------------
+
+``make views`` on c3's final database (runs/c3.rst, where its inputs and
+the one report made again are described) wrote every view. The abstract
+check passed, and the comparison of the models with the block failed at 4
+output checks at each corner, against 28 and 42 on r4e::
+
+    abstract check: PASS, 363 signal pins on their edges, keep-out free below M5, VDD and VSS on M8 and M9
+    SS: views compare: l1_tag[0] hold (register): model 227.4 ps against block 231.1 ps
+    SS: views compare: s_axis_tready hold (register): model 159.9 ps against block 164.0 ps
+    SS: views compare: FAIL, 4 port checks differ by more than 3 ps
+    FF: views compare: s_axis_tready hold (register): model 80.8 ps against block 86.4 ps
+    FF: views compare: s_axis_tready setup (register): model 367.2 ps against block 362.0 ps
+    FF: views compare: FAIL, 4 port checks differ by more than 3 ps
+    stage spread: PASS, 105.2 ps over 28 stages, limit 120 ps
+    steering fanout: PASS, none over 32 sinks
+
+``rst_n`` reads 309.7 ps more setup slack in the FF model than in the
+block, and is listed without being judged, as before. The wrong-corner
+comparison was not run on c3.
