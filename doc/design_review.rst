@@ -407,11 +407,6 @@ These were found while testing and are not covered yet.
   closing run c3 stopped there after its 43 swaps had been chosen. No
   earlier swap list had held an escaped name, and no test of the step
   used one. The step now reads each line as words (runs/c3.rst).
-* The ECO's hold swaps now also swap flops (18 cells on c3, flops among
-  them), and the stage-spread swaps act only on the worst path of each
-  stage: a stage whose second-worst path lies near its worst keeps the
-  spread close to the margin (c3: 105.0 ps on the ECO's own timing, 105.2
-  with the sign-off's extraction, with 15 ps of margin set).
 * The views of c3 were made from the routed run's extraction while the
   full run's was being written; they differ only in the swapped cells'
   names in comments, and the power and IR report was made again from the
