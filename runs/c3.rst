@@ -119,6 +119,12 @@ routed nets kept``), ``make eco-final`` (final report and GDS), the full
 project-checks``, then the stage spread with the sign-off's extraction. So
 c3 is not an uninterrupted ``make signoff`` (row ``closing-run``).
 
+The mended step was run once more afterwards, on a scratch variant linked to
+the final database, with a two-line list: the escaped name of
+``p09_d1\[6\]$_DFF_P_`` was found, and the same name without its escapes
+stopped the step (``eco swap: no cell u_level1.u_column_left.p09_d1[6]$_DFF_P_``,
+exit status 2), so a name it cannot find still fails it.
+
 Full sign-off
 -------------
 
