@@ -88,12 +88,17 @@ with an empty HOME.
        clone, empty HOME, bare environment) on a new machine, beside the
        first stages of run c2
      - 21 min
-   * - 0742142 with the side-by-side CI target (committed next)
+   * - 0742142 with the Makefile of 508e71b (the side-by-side target)
      - every step passed through ``.ci/run`` (``CI_THREADS=3``, fresh
        clone, empty HOME, bare environment), with the function sign-off and
        the flow through global placement side by side at 2 threads each,
        beside the global placement of run c3 at 12 threads
      - 15 min 46 s
+   * - 9bc08c8
+     - every step passed through ``.ci/run`` (``CI_THREADS=3``, fresh
+       clone, empty HOME, bare environment), with the floorplan-log guard,
+       beside the release run of c3 at 3 threads
+     - 16 min 4 s
 
 The sdc check wanted budgets for ports that the locked limits leave out: the
 scan ports in both modes, the functional ports in the shift mode, and drivers
@@ -274,5 +279,4 @@ placement failed``, ``ci-flow: FAIL, no floorplan log to read``), and with
 both passing it ends with 0. The last case is new: the flow's gate on
 constraints that match nothing grepped the floorplan log and passed when
 the log was missing, so it now fails first on a missing or empty log. That
-guard was added after the timed run above and was run only with the
-stand-ins.
+guard was added after the first timed run above; the run at 9bc08c8 has it.

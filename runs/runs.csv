@@ -71,5 +71,6 @@ eco-hold-test,785dc18's eco.tcl on r4e's routed block with ECO_HOLD_MARGIN=10,EC
 c2,968d754 (closing run at 7c03446),detailed route (stopped),,,,,,,,new machine; global route 1142300 um and the first pass's 53801 violations as c1; stopped 82 min into the detailed route at 48.5 GB resident and 9.2 GB of swap because the session could not land the rest
 c2-spread-probe,968d754 with the ECO's stage-spread swaps,global route (placement parasitics),-1.1,,-1.6,,,,,level-1 spread 116.9 ps before and 105.0 ps after 4 threshold swaps on the worst paths of p19 p22 p07; block setup and hold unchanged; not a routed figure
 ci-7c03446,968d754,CI (.ci/run),,,,,,,,every step passed in 21 minutes at CI_THREADS=3 on the new machine beside c2
-ci-0742142-side,968d754,CI (.ci/run),,,,,,,,every step passed in 15 min 46 s at CI_THREADS=3 with the function sign-off and the flow side by side at 2 threads each; beside c3's global placement
+ci-508e71b,968d754 (0742142 with the Makefile of 508e71b),CI (.ci/run),,,,,,,,every step passed in 15 min 46 s at CI_THREADS=3 with the function sign-off and the flow side by side at 2 threads each; beside c3's global placement
 c3,968d754 (closing run from 0742142; rest of the recipe at e9478c4),final after ECO (full sign-off),11.9,0,4.3,0,0,23678,146913,SIGNOFF OPEN (26 passed; open rtl goals); 43 threshold swaps in the ECO (18 hold; 25 stage spread); stage spread 105.2 ps; route 2 h 37 min at 12 threads with 48.9 GB resident and up to 63.9 GB with swap; make signoff stopped at the swap step's name parse and the rest was run by hand
+ci-9bc08c8,968d754,CI (.ci/run),,,,,,,,every step passed in 16 min 4 s at CI_THREADS=3 with the function sign-off and the flow side by side; beside c3's release run

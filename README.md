@@ -83,7 +83,7 @@ from a clean checkout at 0742142 (the rest of the recipe at e9478c4), then `make
 | router violations | none | none; 891,963 um of wire, 1,547,163 vias | signoff routing |
 | static IR drop | 3% at most | 11.6 mV (1.66%) on VSS, 10.6 mV (1.51%) on VDD | signoff ir |
 | power | | 124.9 mW on the workload at TT, 1.2 mW of it leakage | signoff power |
-| CI time | 20 minutes | 15 min 46 s at 3 threads | runs/ci.rst |
+| CI time | 20 minutes | 16 min 4 s at 3 threads at 9bc08c8 (15 min 46 s at 508e71b's Makefile) | runs/ci.rst |
 
 ## Open
 
