@@ -193,8 +193,13 @@ Release run and views
 ---------------------
 
 ``signoff run signoff/dwt.toml -D variant=eco -j 3 --release --out
-build/signoff/release`` ran on the same database beside the full run; its
-verdict is in the README's release section as it came out.
+build/signoff/release`` ran on the same database beside the full run, in
+1 h 17 min::
+
+    SIGNOFF FAIL dwt (not signed off): 27 passed; failed: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under ``--release`` nothing may be open, so rtl and goals fail; record
+passed there, 21 of 21 items.
 
 ``make views`` ran beside the full run, on the final database through a
 variant ``views`` whose results folder is a link to the ECO's, with

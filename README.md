@@ -34,7 +34,9 @@ change only the CI target and documents), so it is not the uninterrupted
 
 and `signoff run signoff/dwt.toml --release` on the same database:
 
-    @@RELEASEVERDICT@@
+    SIGNOFF FAIL dwt (not signed off): 27 passed; failed: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(`-j 3 --out build/signoff/release`, beside the full run; under `--release` nothing may be open, so the two open items fail.)
 
 **The block is not signed off.** Only SIGNOFF PASS signs it off, and these
 items are open, each with its figure:
