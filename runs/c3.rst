@@ -40,8 +40,9 @@ read the same figures in each round as c1's (runs/c1.rst)::
      - 6 min 25 s
    * - global route
      - 13 min 14 s
-   * - repairs before detailed routing
-     - about 11 min
+   * - repairs before detailed routing, with the router's setup
+     - 22 min 18 s (the route stage's 2 h 59 min 3 s less the router's
+       2 h 36 min 45 s); not timed apart
 
 The detailed route started at 19:12, 74 minutes after the run.
 
