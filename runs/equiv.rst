@@ -277,6 +277,26 @@ the row stands. Its new note suggests keeping the names of registers that
 synthesis moved or recoded, or listing them as retimed; the 6 unnamed
 netlist registers pair in e1 and e14, so naming them was not tried.
 
+The session notes asked again for every ``tool:`` row to be tried, and e12
+was run once more with signoff 1.6d, now on the floorplan database of the
+RTL of 968d754 (the closing run c3's, the same RTL as c4's), with the script
+and the register as above (``-j 2 --only equiv,rtl``). On this RTL the
+register has three loads, and the copy took two of them. equiv proved every
+point, and rtl left 2,082 of 29,813 next states unmatched in 524 s, with 17
+RTL and 23 netlist registers without a partner (``group_launch[0]``, the
+level-2 FIFO's ``credits_due``, level 3's ``group_write[0]`` among the
+first; the 6 unnamed netlist registers among the second), so the row
+stands::
+
+    OPEN  rtl          5 of 6 items passed, 524 s
+            fail registers: 2082 of 29813 registers' next states differ from the RTL
+
+The 6 unnamed netlist registers are plain flip-flops that share their D net
+with the FIFOs' ``pop_data[45]`` and ``pop_data[46]`` (traced in the
+synthesised netlist: the LL2 FIFO's bit 45 twice, the LL1 FIFO's bits 45
+and 46 twice each); which RTL registers synthesis made them from was not
+traced further.
+
 Cause in rtl's random runs
 --------------------------
 
