@@ -411,3 +411,7 @@ These were found while testing and are not covered yet.
   full run's was being written; they differ only in the swapped cells'
   names in comments, and the power and IR report was made again from the
   full run.
+* Three rows of ``runs/runs.csv`` (r4-timing, r5f-route, c1-pre20) held
+  commas in their unquoted notes, so a CSV reader split them into 12 or 13
+  fields against the header's 11. Their notes are now quoted, and every row
+  reads 11 fields (Python's ``csv`` module).

@@ -41,7 +41,7 @@ r4-cts,7e51d4b (RTL of 59960f0),clock tree with repair,-3.1,,-11.2,,,,,no gate l
 r4-grt,7e51d4b (RTL of 59960f0),global route with repair,-14.9,,,0,,,,no overflow; 1152367 um; setup miss left at the level-1 slot-pipe gate 1 enable
 r4-pre,955779b from r4's global route,repairs before detailed route with hold to 16 ps,15.3,,14.6,,,,,first try at 6f077a6 crashed in repair_delay_cells after 25 min (freed path ends); hold repair from 6181 endpoints under 16 ps (+1.7% area); port registers within 35 ps
 r4-route,955779b from r4's global route (RTL of 59960f0),repairs before detailed route and detailed route,15.3,,14.6,0,0,,,detailed route 2 h 41 min at 12 threads with 48.9 GB peak (40 GB swap file added by hand); 885038 um; no violations after the eighth pass; fill and GDS by make finish
-r4-timing,337c760 on r4's routed block (flow of 955779b),signoff --only slack and clocks,-10.5,-0.036,,,0,,,slack: hold met at every corner in both modes; setup at SS misses at 4 endpoints from the LL1 FIFO's fourth_index[2] (global route had read +15.3 ps); clocks passes every item (it failed only on r3's pending row, removed)
+r4-timing,337c760 on r4's routed block (flow of 955779b),signoff --only slack and clocks,-10.5,-0.036,,,0,,,"slack: hold met at every corner in both modes; setup at SS misses at 4 endpoints from the LL1 FIFO's fourth_index[2] (global route had read +15.3 ps); clocks passes every item (it failed only on r3's pending row, removed)"
 clock-ck1,77ff259 on r4's placement (RTL of 59960f0),clock tree with repair (chains stitched again after the tree),-12.7,-0.017,9.7,,,,,hold repair from 5968 endpoints under 10 ps: 2396 insertions and 5488 delay cells (+1.7% design area; r4's 7652 insertions were 19254 cells); shift paths leaving their leaf 4075 (r4: 25455); make scan-shift passes; setup miss at the slot-pipe gate 1 enable as on r4 (-9.0 ps read the same way)
 clock-ck2,53ceebd on r4's placement (RTL of 59960f0),clock tree with repair (gates balanced and chains stitched again),-17.8,-0.018,9.0,,,,,294 balance buffers; gated minus free registers +4.8 ps at SS (r4: -27.3); port registers within 17 ps of the mean; hold repair from 6181 endpoints: 1556 insertions and 5801 delay cells (+1.8%); make scan-shift passes; setup miss only at the slot-pipe gate 1 enable
 clock-ck3,53ceebd with a branch step of 30 um on r4's placement (RTL of 59960f0),clock tree with repair (gates balanced and chains stitched again),-18.2,-0.018,9.2,,,,,not adopted: 1499 insertions and 5376 delay cells (ck2: 5801) for 103817 um of scan wire (ck2: 96907)
@@ -53,7 +53,7 @@ r5f-spread,f164a8e's stage_margin.tcl and power_recover.tcl on r5f's placement,p
 r4e,ae44338 on r4's routed block (RTL of 59960f0),ECO stage and full signoff run,0.001,0,4.0,0,0,25766,169070,one threshold swap (_179254_ AND2x2 R to SL) with no new wire; SIGNOFF OPEN with 25 passed: equiv rtl goals open; project checks pass but the stage spread (204.5 ps)
 r5f-cts,34a6fed (RTL of 968d754),clock tree with repair (chains restitched and gates balanced),,,10.0,,,,,379 balance buffers; gated branches 10.0 ps ahead to 40.0 ps behind the free registers; 6606 endpoints under 10 ps; 6579 hold cells (+2.1% area; r4: 19254)
 r5f-grt,34a6fed (RTL of 968d754),global route and the repairs before detailed routing,18.0,,6.5,0,,,,global route 15.5 min with no overflow and 1142838 um; 2624 hold buffers and 16 delay cells; the repair loop stopped after one round with hold under its 16 ps margin (fixed in 526a8a6)
-r5f-route,34a6fed (RTL of 968d754),detailed route at 8 threads (stopped),,,,,,,,first pass stopped by hand past 70%, 28 minutes in, to free the machine; resident memory 45.7 GB at its peak (r2 to r4 at 12 threads: 48.6 to 48.9 GB)
+r5f-route,34a6fed (RTL of 968d754),detailed route at 8 threads (stopped),,,,,,,,"first pass stopped by hand past 70%, 28 minutes in, to free the machine; resident memory 45.7 GB at its peak (r2 to r4 at 12 threads: 48.6 to 48.9 GB)"
 r5f-vp,79b6d4a from r5f's resized placement,detailed placement with its repair (stage floor and leakage recovery in the flow),2.1,0,,,,,,-93.7 ps before the repair; 7461 cells one threshold up; stage spread 70.0 ps (PASS) as with the script outside the flow
 r5f-vp-cts,7fae5e4 and 641eba3 from r5f-vp's placement,clock tree with repair,,,,,,,,both write the same database (md5); 379 balance buffers; 3936 shift paths leave their leaf; 6522 hold cells (r5f: 6579)
 r5f-vp-grt,7fae5e4 from r5f-vp-cts,global route and the repairs before detailed routing,29.3,,5.9,0,,,,global route 19 min with no overflow and 1142300 um; two repair rounds with 3042 and 64 hold buffers; hold at FF stays under the 16 ps margin (+16.0 at SS); detailed route not run
@@ -63,7 +63,7 @@ r4e-try3,ae44338's predecessor (global route started after the swaps),ECO repair
 drt-probe-arena,r5f's 5_1_grt_repair.odb with MALLOC_ARENA_MAX=2,detailed route alone at 8 threads (stopped),,,,,,,,pin access several times slower (10000 of 82217 groups in 16 min) and stopped before the first pass
 drt-probe-t4,r5f's 5_1_grt_repair.odb,detailed route alone at 4 threads (stopped),,,,,,,,first pass 13.4 GB at 10% and 34.5 GB at 30% (8 threads: 17.0 and 38.1 GB); stopped 30 minutes in
 hold-probe-order,7c0dc20's route_pre.tcl with hold repaired after setup on r5f-vp's global route,repairs before detailed routing (first round read),12.8,,11.7,,,,,round 1 with setup repaired before hold: FF hold +11.7 ps on the global route against +7.4 ps with hold first; the loop then stopped after one round though hold was under 16 ps (worst_slack read through time_sta_ui)
-c1-pre20,8aa7f03 on c1's global route,repairs before detailed routing with hold to 20 ps (stopped),28.9,,,,,,,hold repair to 20 ps found 22,145 endpoints under it against 4,357 under 16 ps and had added 4.3% of cell area when the route stage was stopped
+c1-pre20,8aa7f03 on c1's global route,repairs before detailed routing with hold to 20 ps (stopped),28.9,,,,,,,"hold repair to 20 ps found 22,145 endpoints under it against 4,357 under 16 ps and had added 4.3% of cell area when the route stage was stopped"
 c1-grt,968d754 (closing run at 7c0dc20 and b9183c5),global route and the repairs before detailed routing (two rounds),6.0,,7.9,0,,,,same placement and tree as r5f-vp (6522 hold cells); the global route of the repaired nets took 22.7 ps of setup and 8.1 ps of FF hold from the repair's own estimate
 c1,968d754 (closing run at 1c30839),detailed route and the sign-off's extraction,11.9,0.0,1.6,,0,,146913,12 threads in 2 h 43 min; 891963 um; router peak 47731 MB and up to 59.9 GB with swap; every slack item passed
 c1-eco,1c30839 on c1's routed block,ECO stage (stopped),14.5,,-10.7,,,,,the ECO's own timing with scan_en free read -10.7 ps at FF at one scan input that the sign-off's shift mode does not miss; one hold buffer and a moved leaf clock buffer sent 3351 nets to the incremental detailed route
@@ -74,3 +74,4 @@ ci-7c03446,968d754,CI (.ci/run),,,,,,,,every step passed in 21 minutes at CI_THR
 ci-508e71b,968d754 (0742142 with the Makefile of 508e71b),CI (.ci/run),,,,,,,,every step passed in 15 min 46 s at CI_THREADS=3 with the function sign-off and the flow side by side at 2 threads each; beside c3's global placement
 c3,968d754 (closing run from 0742142; rest of the recipe at e9478c4),final after ECO (full sign-off),11.9,0,4.3,0,0,23678,146913,SIGNOFF OPEN (26 passed; open rtl goals); 43 threshold swaps in the ECO (18 hold; 25 stage spread); stage spread 105.2 ps; route 2 h 37 min at 12 threads with 48.9 GB resident and up to 63.9 GB with swap; make signoff stopped at the swap step's name parse and the rest was run by hand
 ci-9bc08c8,968d754,CI (.ci/run),,,,,,,,every step passed in 16 min 4 s at CI_THREADS=3 with the function sign-off and the flow side by side; beside c3's release run
+c4,968d754 (closing and release run; make signoff from a clean clone at 5a686e3),final after ECO (full sign-off),11.9,0,4.3,0,0,23678,146913,SIGNOFF OPEN (26 passed; open rtl goals); make signoff ran uninterrupted in 5 h 4 min 34 s with exit status 0; every stage database the same as c3's; 43 threshold swaps in the ECO (18 hold; 25 stage spread); stage spread 105.2 ps; route 2 h 30 min at 12 threads with 48.9 GB resident and up to 64.7 GB with swap
