@@ -153,8 +153,10 @@ Floorplan
 The block is a rectangle of 273.240 x 218.700 um (1.25:1), fixed at RTL
 freeze, with the eight SRAM macros in a row along the north edge. The pins
 are placed by edge, on M4 on the west and east edges and on M5 on the
-north and south edges. The positions below are those of run r4e,
-read from its database, and move with each layout.
+north and south edges. The positions below are those of the release run
+c4, read from its final database (``dwt_pins.tsv`` of ``make views``), and
+move with each layout. On the east edge the ``l1`` and ``l23`` pins are
+interleaved.
 
 .. list-table::
    :header-rows: 1
@@ -163,34 +165,34 @@ read from its database, and move with each layout.
      - ports
      - pins
      - layer
-     - span along the edge (um, r4e)
+     - span along the edge (um, c4)
    * - west
      - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
        ``s_axis_tdata``
      - 69
      - M4
-     - y 42.6 to 109.0
+     - y 49.7 to 97.7
    * - east
      - ``l1_valid``, ``l1_data``, ``l1_tag``, ``l1_credit``, ``l1_linkup``
      - 115
      - M4
-     - y 33.8 to 61.5
+     - y 40.2 to 174.9
    * - east
      - ``l23_valid``, ``l23_data``, ``l23_tag``, ``l23_credit``,
        ``l23_linkup``
      - 67
      - M4
-     - y 33.9 to 103.3
+     - y 49.3 to 98.6
    * - north
      - the APB ports, ``clk``, ``rst_n``
      - 92
      - M5
-     - x 64.6 to 272.5, ``clk`` at 253.3, ``apb_pclk`` at 80.5
+     - x 95.7 to 272.5, ``clk`` at 253.3, ``apb_pclk`` at 114.8
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 20
      - M5
-     - x 0.8 to 102.3
+     - x 0.8 to 95.8
 
 A 30 x 30 um keep-out in the south-east corner (x 243.240 to 273.240, y 0 to
 30.000 um) is left for the chip's process and thermal monitor. The block
@@ -209,7 +211,7 @@ Power
 21.6 um pitch: 13 upright straps a net on M9 and 10 level straps a net on
 M8. The chip's grid joins them on either layer. The specification limits
 static IR drop to 3% of 0.63 V (18.9 mV) on each rail. Fed over its own
-supply pins, the closing run c3's final block drops 10.6 mV on ``VDD`` and
+supply pins, the release run c4's final block drops 10.6 mV on ``VDD`` and
 11.6 mV on ``VSS`` with the workload's power at TT (124.9 mW), so the
 chip's grid may drop at most 8.3 mV on ``VDD`` and 7.3 mV on ``VSS`` up to
 the pins (r4e: 10.1 and 10.8 mV).
@@ -219,35 +221,33 @@ Timing at the ports
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip must balance its own registers on ``clk`` and
-``apb_pclk`` to that arrival. On c3's final block the sign-off reads the
-mean arrival of ``clk`` at 517.7 ps at SS, 386.0 ps at TT and 311.9 ps at
-FF, and of ``apb_pclk`` at 68.2, 50.7 and 40.9 ps; the chip balances to
-these. The table gives the same figures for r4e, with the
-sign-off's extraction, propagated clocks and the 5% derates. The timing
-models carry the spread of the arrivals as clock-tree paths, without
-derates.
+``apb_pclk`` to that arrival. The table gives the sign-off's mean
+arrivals on the release run c4's final block, with its extraction,
+propagated clocks and the 5% derates, and the earliest and latest register
+arrivals that the timing models of c4 carry as clock-tree paths, without
+derates; the chip balances to the mean arrivals.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mean arrival at SS (ps, r4e)
+     - mean arrival at SS (ps, c4)
      - at TT
      - at FF
-     - earliest to latest register, model, SS (ps, r4e)
+     - earliest to latest register, model, SS (ps, c4)
      - at FF
    * - ``clk``
-     - 440.4
-     - 329.3
-     - 267.0
-     - 325.3 to 479.5
-     - 208.1 to 302.0
+     - 517.7
+     - 386.0
+     - 311.9
+     - 369.1 to 532.6
+     - 233.6 to 332.0
    * - ``apb_pclk``
-     - 77.7
-     - 56.1
-     - 43.8
-     - 53.9 to 59.4
-     - 33.2 to 37.0
+     - 68.2
+     - 50.7
+     - 40.9
+     - 53.7 to 67.5
+     - 32.4 to 43.3
 
 Each input delay is the time the chip takes after that arrival to bring a
 signal to the pin, and each output delay the time it needs from the pin to
@@ -379,15 +379,15 @@ Known misses
 ------------
 
 Every figure above that is marked r4e is that of the routed block of the
-RTL of commit 59960f0. The views handed over are those of the closing run
-c3 (RTL of 968d754, runs/c3.rst), made by ``make views`` from its final
-database; the pin positions and the model's earliest and latest registers
-above were not read again from it.
+RTL of commit 59960f0. The views handed over are those of the release run
+c4 (RTL of 968d754, runs/c4.rst), made by ``make views`` from its final
+database, from which the pin positions, the clock arrivals, the IR drop and
+the figures below marked c4 were read.
 
 * The block is not signed off: the sign-off leaves rtl open (a fault of the
   check, which the project's clone check and gatesim stand in for) and the
   goal on tile cycles times lanes (67,552 against 65,536).
-* On c3 the comparison fails at 4 output checks at each corner, on
+* On c4, as on c3, the comparison fails at 4 output checks at each corner, on
   ``l1_tag[0]`` and ``s_axis_tready``, by up to 4.3 ps at SS and 5.7 ps at
   FF (``s_axis_tready`` hold); the inputs agree within 0.1 ps.
 * The comparison failed on outputs at both corners on r4e: 28 checks at SS
@@ -404,9 +404,9 @@ above were not read again from it.
   32.6 ps more hold slack at the inputs than the block at SS on r4e, while
   the outputs stay within 4.7 ps.
 * ``rst_n`` and ``apb_presetn`` are bounded without clock latency, which an
-  arc counted from the model's clock pin cannot express: on r4e their model
-  arcs read 411.5 ps (SS) and 261.6 ps (FF) more slack on ``rst_n`` than
-  the block has. The comparison lists them without judging them, and the
+  arc counted from the model's clock pin cannot express: on c4 their model
+  arcs read 489.6 ps (SS) and 309.7 ps (FF) more setup slack on ``rst_n``
+  than the block has (r4e: 411.5 and 261.6 ps). The comparison lists them without judging them, and the
   chip must bound them by its own constraints.
 * The ``func`` and ``shift`` SDCs place the port budgets with the sign-off
   command's ``at_mean_arrival``, which the chip must supply or replace by
@@ -417,5 +417,6 @@ above were not read again from it.
   the same file.
 * The sign-off run states IR drop as a share of 0.7 V, the supply of its
   power run, where the specification takes 0.63 V.
-* The level-1 stage-slack spread was 204.5 ps against 120 ps on r4e; on c3
-  it is 105.2 ps, within the limit, as ``stage_spread.rpt`` shows.
+* The level-1 stage-slack spread was 204.5 ps against 120 ps on r4e; on c4
+  (as on c3) it is 105.2 ps, within the limit, as ``stage_spread.rpt``
+  shows.

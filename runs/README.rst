@@ -9,7 +9,8 @@ in this folder under the first part of its name (``t5-cts`` in ``t5.rst``,
 ``t2-south`` in ``t2-place.rst``). ``lanes.rst`` records the cell counts and the
 lane decision, ``ci.rst`` the CI runs, and ``t2-cts.rst`` also the clock-gate
 cloning trial. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
-for the full run on c3's final database (``c3.rst``; c1's are in ``c1.rst``); r4e's are in ``r4e.rst``, and r3's,
+for the full run on c4's final database (``c4.rst``), the same bytes as
+c3's (``c3.rst``; c1's are in ``c1.rst``); r4e's are in ``r4e.rst``, and r3's,
 r2's and r1's main figures are in ``r3.rst``, ``r2.rst`` and ``r1.rst``. ``rtl-check.rst`` records the cause of
 the rtl failure and its fix in synthesis, ``eco1.rst`` the ECO stage on
 r1's block, and ``r2.rst`` run r2 with the repairs before detailed routing,
@@ -34,3 +35,6 @@ stopped and the full sign-off of the routed block.
 ``c3.rst`` records the closing run c3: the whole flow from a clean clone,
 the ECO stage's threshold swaps on the routed block, the full sign-off and
 the project's checks on its final database, the release run and the views.
+``c4.rst`` records the closing and release run c4: ``make signoff`` from a
+clean clone without a stop, its full sign-off and project checks, the
+release run and the views.

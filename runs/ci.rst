@@ -280,3 +280,12 @@ both passing it ends with 0. The last case is new: the flow's gate on
 constraints that match nothing grepped the floorplan log and passed when
 the log was missing, so it now fails first on a missing or empty log. That
 guard was added after the first timed run above; the run at 9bc08c8 has it.
+
+CI at 6192454 (the code of the release commit 5a686e3) passed through
+``.ci/run`` from a fresh clone with an empty HOME and a bare environment at
+``CI_THREADS=3`` in 17 min 1 s (1,021 s), beside the release run c4's
+``--release`` sign-off at 3 threads and its ``make views`` at 4. Every step
+passed: the flow gates, the function sign-off (lock, design, bench,
+coverage, mutants 2 of 2 at 774 s), the early sign-off (lock, placement,
+constrained, exceptions, sdc) and the floorplan check without its
+scan-chain item.

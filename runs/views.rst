@@ -111,3 +111,44 @@ output checks at each corner, against 28 and 42 on r4e::
 ``rst_n`` reads 309.7 ps more setup slack in the FF model than in the
 block, and is listed without being judged, as before. The wrong-corner
 comparison was not run on c3.
+
+The views of the release run c4
+-------------------------------
+
+``make views FLOW_VARIANT=eco THREADS=4`` ran on c4's final database after
+``make signoff`` had ended, with the full sign-off's extraction and report
+(the recipe as committed, without c3's links), in 16 min beside the release
+run. It wrote every view and report; the abstract check passed, and the
+comparison of the models with the block failed at c3's 4 output checks at
+each corner, so ``make views`` ended with exit status 2::
+
+    abstract check: PASS, 363 signal pins on their edges, keep-out free below M5, VDD and VSS on M8 and M9
+    SS: worst output hold: -4.1 ps at s_axis_tready; worst output setup: +4.3 ps at l1_tag[0]
+    SS: views compare: FAIL, 4 port checks differ by more than 3 ps
+    FF: worst output hold: -5.7 ps at s_axis_tready; worst output setup: +5.3 ps at s_axis_tready
+    FF: views compare: FAIL, 4 port checks differ by more than 3 ps
+    stage spread: PASS, 105.2 ps over 28 stages, limit 120 ps
+    steering fanout: PASS, none over 32 sinks
+    final func slow: setup WNS 11.9 ps TNS 0.0 ps, hold WNS 18.6 ps TNS 0.0 ps
+    final func fast: setup WNS 199.5 ps TNS 0.0 ps, hold WNS 4.3 ps TNS 0.0 ps
+    final shift slow: setup WNS 4504.7 ps TNS 0.0 ps, hold WNS 38.8 ps TNS 0.0 ps
+    final shift fast: setup WNS 4733.1 ps TNS 0.0 ps, hold WNS 14.5 ps TNS 0.0 ps
+    VDD          10.6           2.8    1.51 %      1.68%                    8.3
+    VSS          11.6           2.6    1.66 %      1.84%                    7.3
+
+The inputs agree within 0.1 ps at both corners; ``rst_n`` reads 489.6 ps
+(SS) and 309.7 ps (FF) more setup slack in the model than in the block and
+is listed without being judged. ``make views-compare-wrong-corner`` then
+failed the FF model against the block at SS, as it must (628 port checks
+over 3 ps)::
+
+    worst input hold: +140.7 ps at scan_in[1]
+    worst input setup: +187.1 ps at apb_paddr[5]
+    worst output hold: -313.1 ps at scan_out[4]
+    worst output setup: +351.1 ps at l1_data[17]
+    views compare: FAIL, 628 port checks differ by more than 3 ps
+    views: the FF model fails against the block at SS, as it must
+
+The pin positions (``dwt_pins.tsv``) and the models' earliest and latest
+register arrivals (the clock-tree paths of ``dwt_SS.lib`` and
+``dwt_FF.lib``) in doc/integration.rst are read from these views.
