@@ -10,7 +10,7 @@ and 3 in serial engines, and the seam state between blocks is held in eight
 single-port SRAM macros. It is one flat ASAP7 block, `dwt`, clocked at
 1.125 GHz (888 ps), with a register file on a 100 MHz APB clock.
 
-<img src="runs/layout.png" alt="routed block of run c3: the memory row on the north edge, the keep-out in the south-east corner" width="480">
+<img src="runs/layout.png" alt="routed block of run c4: the memory row on the north edge, the keep-out in the south-east corner" width="480">
 
 The documents are in `doc/`: the specification, the interface specification
 (the contract at the ports), the integration notes (what the top-level owner
@@ -20,15 +20,13 @@ decides every coefficient. `runs/` holds the record of every flow run
 
 ## Release 1.0
 
-The release commit is e9478c4, the code of the release run; the commits
-after it change documents and records only. The release run is c3
-(runs/c3.rst), on the routed block of the
-RTL of 968d754 after its ECO stage. It started as `make signoff THREADS=12`
-from a clean checkout at 0742142, stopped in the ECO's swap step on a name
-that the step could not parse, and the rest of the recipe was run by hand in
-the same build at e9478c4, which fixes that step (the commits between
-change only the CI target and documents), so it is not the uninterrupted
-`make signoff` at the release commit that a release run should be. The full sign-off of the final database:
+The release commit is 5a686e3, and the release run is c4 (runs/c4.rst):
+`make signoff THREADS=12` from a clean checkout at 5a686e3 with an empty
+build folder, which ran every stage without a stop (5 h 4 min 34 s, exit
+status 0), then `make views FLOW_VARIANT=eco`. It routes the RTL of 968d754,
+and every stage database is the same as that of the earlier closing run c3.
+The commits after 5a686e3 change documents and records only. The full
+sign-off of the final database:
 
     SIGNOFF OPEN dwt (not signed off): 26 passed; open: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -49,15 +47,13 @@ items are open, each with its figure:
   enters in 16,888 cycles from first to last beat against 16,384, because
   the right- and bottom-edge beats need flush cycles at four lanes (design
   review R1).
-* `make signoff` has not run uninterrupted at one commit (row
-  `closing-run`).
 * The detailed route needs swap on a 48 GB machine: 48.9 GB resident and
-  up to 63.9 GB with swap at 12 threads (row `route-memory`).
+  up to 64.7 GB with swap at 12 threads (row `route-memory`).
 * Utilisation 52.9% in the outline frozen at RTL freeze, against 54%.
 * The timing models differ from the block by up to 5.7 ps at 4 output
   checks a corner, against a tolerance of 3 ps (row `views-compare`).
 
-The top-level owner receives, from `make views FLOW_VARIANT=eco` on c3's
+The top-level owner receives, from `make views FLOW_VARIANT=eco` on c4's
 final database (doc/integration.rst): the GDS, the LEF abstract, late and
 early Liberty models at SS and at FF, the netlist, SPEF at SS and FF, the
 SDC of each mode, and the reports of the stage spread, the steering fanout,
@@ -65,8 +61,8 @@ the timing at SS and FF in both modes, and power and IR drop.
 
 ## Targets
 
-Figures from run c3 (runs/c3.rst) unless named: `make signoff THREADS=12`
-from a clean checkout at 0742142 (the rest of the recipe at e9478c4), then `make views`.
+Figures from run c4 (runs/c4.rst) unless named: `make signoff THREADS=12`
+from a clean checkout at 5a686e3, then `make views`.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -85,20 +81,22 @@ from a clean checkout at 0742142 (the rest of the recipe at e9478c4), then `make
 | router violations | none | none; 891,963 um of wire, 1,547,163 vias | signoff routing |
 | static IR drop | 3% at most | 11.6 mV (1.66%) on VSS, 10.6 mV (1.51%) on VDD | signoff ir |
 | power | | 124.9 mW on the workload at TT, 1.2 mW of it leakage | signoff power |
-| CI time | 20 minutes | 16 min 4 s at 3 threads at 9bc08c8 (15 min 46 s at 508e71b's Makefile) | runs/ci.rst |
+| CI time | 20 minutes | 17 min 1 s at 3 threads at 6192454, the release commit's code, beside the release run (16 min 4 s at 9bc08c8) | runs/ci.rst |
 
 ## Open
 
-Each is a row in `signoff/pending`, with its figure from c3 and its cause.
+Each is a row in `signoff/pending`, with its figure from c4 and its cause.
 
-* rtl (`tool:`), the tile intake and the tile-cycles goal, the closing
-  run, the route's memory, utilisation and the timing models, as listed
-  under Release 1.0 above.
+* rtl (`tool:`), the tile intake and the tile-cycles goal, the route's
+  memory, utilisation and the timing models, as listed under Release 1.0
+  above.
 
 Closed by the closure work, each with its record: equiv (runs/equiv.rst),
 setup at SS (runs/r4e.rst), the level-1 stage spread (105.2 ps; the ECO's
-stage-spread swaps on the routed block, runs/c3.rst and runs/spread.rst),
-the clock tree and hold (runs/clock.rst), and CI time (runs/ci.rst).
+stage-spread swaps on the routed block, runs/c4.rst, runs/c3.rst and runs/spread.rst),
+the clock tree and hold (runs/clock.rst), CI time (runs/ci.rst), and the
+closing run itself: `make signoff` from a clean checkout without a stop
+(c4, runs/c4.rst).
 
 ## Building and testing
 
