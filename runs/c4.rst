@@ -31,7 +31,7 @@ routing read c3's figures in each round::
      - time (12 threads)
      - ended
    * - synthesis
-     - 3 min 53 s
+     - 4 min 8 s
      - 00:04:48
    * - floorplan
      - 1 min 41 s
@@ -62,9 +62,10 @@ routing read c3's figures in each round::
      - 9 min 17 s
      - 04:03:56
 
-The e12 experiment (runs/equiv.rst) ran beside global placement for
-10 minutes at 2 threads, so the stages up to it took a minute or two longer
-than c3's.
+The e12 experiment (runs/equiv.rst) ran beside synthesis, the floorplan
+and the start of global placement (00:01 to 00:10) at 2 threads, and
+synthesis and global placement took one and two minutes longer than c3's; the
+cause of the difference was not measured apart.
 
 Detailed route
 --------------
