@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 140000
 
 [limits]
-ir_drop_pct = 3
+# 3% of 0.63 V is 18.9 mV, which is 2.7% of the 0.7 V supply of the power run
+ir_drop_pct = 2.7
 
 [[timing.clock]]
 name = "clk"
@@ -68,9 +69,10 @@ macro_mw.fakeram_256x64 = 1.5
 figure = "bench_max_l1_latency_max"
 max = 36
 
+# fixed latency: the largest latency of any position against the interior one
 [[goal]]
 figure = "l1_latency_spread"
-value = "bench_max_l1_latency - bench_min_l1_latency"
+value = "bench_max_l1_latency_max - bench_min_l1_latency"
 max = 0
 
 [[goal]]
