@@ -24,19 +24,22 @@ Clocks and resets
    * - ``apb_pclk``
      - 100 MHz register clock, asynchronous to ``clk``
    * - ``rst_n``
-     - core reset, active low, asserted and released in the block two
-       ``clk`` edges after the pin changes, at least three ``clk`` cycles low
+     - core reset, active low: the registers behind it enter and leave reset
+       at the third ``clk`` edge after the pin changes; at least three
+       ``clk`` cycles low
    * - ``apb_presetn``
-     - register reset, active low, asserted and released in the block two
-       ``apb_pclk`` edges after the pin changes, at least three ``apb_pclk``
-       cycles low
+     - register reset, active low: the registers behind it enter and leave
+       reset at the third ``apb_pclk`` edge after the pin changes; at least
+       three ``apb_pclk`` cycles low
    * - ``scan_en``, ``scan_mode``
      - tied low in functional operation
 
 Either reset can be asserted alone at any time. A clock must run while its
 reset is asserted and released, because both edges pass through a two-stage
-synchroniser. When both resets are asserted together they must overlap by
-at least four ``apb_pclk`` cycles. The interface specification, section Resets, gives
+synchroniser. ``apb_pclk`` may stop while ``apb_presetn`` is high. The core
+runs on, and the age of a copy is counted in ``apb_pclk`` cycles. When both
+resets are asserted together they must overlap by at least four ``apb_pclk``
+cycles. The interface specification, section Resets, gives
 the full effect of each.
 
 .. list-table::
@@ -75,8 +78,11 @@ receiver holds a buffer of some depth and returns one credit a cycle at most.
 After a core reset the block's credit counters are zero and ``*_linkup`` is
 low, and the block ignores credits until ``*_linkup`` rises. The receiver must
 then empty its buffer and return its whole depth. If it sees ``*_linkup``
-fall, it must drop its contents. With this handshake the coders and the block
-can be reset in either order or alone without losing a credit.
+fall, it must drop its contents. A receiver's reset must overlap the block's
+core reset (``rst_n``), since the block has no input that shows a receiver's
+reset and cannot recover the credits of a receiver reset alone. A receiver
+released after the block, while ``*_linkup`` is already high, returns its whole
+depth on leaving its own reset, so the two resets may end in either order.
 
 .. list-table::
    :header-rows: 1
@@ -108,10 +114,10 @@ at depths of 40 and 16 and loses no intake cycle to credits on a 9/7
 tile of 256.
 
 The two ``l23`` beats of a position are always adjacent, but level-2 and
-level-3 positions interleave in an order that is not specified. A receiver
-must sort ``l23`` beats by their tag (bit 15 for the level and bit 14 for the
-half). Within one level, positions leave in the order in which the block
-completes them, and tiles leave in the order in which they entered.
+level-3 positions interleave in an order that is not specified. Within one
+level the order of positions is free. A receiver places each by its tag
+(bit 15 for the level and bit 14 for the half). Tiles leave in the order in
+which they entered.
 
 What the coders must hold
 -------------------------
@@ -140,12 +146,10 @@ Level-1 latency.
 APB
 ---
 
-The register file answers in the access phase with no wait states. The read
-data and the error response are decoded from ``apb_psel``, ``apb_paddr`` and
-``apb_pwrite`` without a register, and the block is timed with 5 ns for the
-chip's input path and 5 ns for its output path. This decode is constrained as
-a two-cycle path, so the chip's interconnect must hold these inputs from the
-setup phase to the end of the access phase, as APB4 requires.
+Every APB output comes from a register. The block samples the address and
+control at the end of the setup phase, and the chip's paths to and from the
+block each have one ``apb_pclk`` period with the 5 ns budgets and no
+exception.
 
 Floorplan
 ---------

@@ -285,10 +285,9 @@ HH (bits 47:24).
    * - 4:0
      - column in the code block
 
-Level-2 positions of one tile leave in the order in which level 2 completes
-them, and level-3 positions likewise. How level-2 and level-3 positions
-interleave on ``l23`` is free, except that the two beats of a position are
-never separated. A receiver must sort by the tag.
+Within one level the order of positions is free. A receiver places each by
+its tag. How level-2 and level-3 positions interleave on ``l23`` is free too,
+except that the two beats of a position are never separated.
 
 Tiles leave both outputs in the order in which they entered. All ``l1`` beats
 of a tile come before any ``l1`` beat of the next tile, and likewise on ``l23``.
@@ -299,12 +298,13 @@ Credits and linkup
 Both outputs use the same credit protocol, with one credit for one beat.
 
 * The sender's credit counter is zero after a core reset.
-* ``*_linkup`` is low during a core reset and rises one cycle after the core
-  reset synchroniser releases the core. While it is low every ``*_credit``
-  pulse is ignored.
-* After it sees ``*_linkup`` rise, the receiver must empty its buffer and return
-  its whole depth, at most one credit a cycle. A receiver that sees
-  ``*_linkup`` fall must drop its contents.
+* ``*_linkup`` falls and rises at the third ``clk`` edge after ``rst_n``
+  falls and rises, the edge at which the core enters and leaves reset. While
+  it is low every ``*_credit`` pulse is ignored.
+* After it sees ``*_linkup`` rise, or on leaving its own reset if ``*_linkup``
+  is already high, the receiver must empty its buffer and return its whole
+  depth, at most one credit a cycle. A receiver that sees ``*_linkup`` fall
+  must drop its contents.
 * A beat is sent only with a credit in hand. ``*_valid`` is high for one cycle
   a beat.
 
@@ -327,6 +327,9 @@ requires all of these:
 * level 2 has room for the beat's LL1 coefficients,
 * no flush cycle is due (below),
 * between tiles, ``CTRL.INTAKE_EN`` is set.
+
+``s_axis_tready`` is high in every cycle in which all of these hold. A credit
+or LL1 entry returned in one cycle counts from the next.
 
 A beat that completes ``n`` level-1 positions is followed by ``n - 1`` flush
 cycles with ``s_axis_tready`` low, because ``l1`` carries one position a cycle.
@@ -358,8 +361,9 @@ Registers
 
 Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` is ignored.
 Every transfer completes in the access phase with no wait states while the
-register clock is out of reset. A transfer whose setup phase falls in the
-register reset gets one wait state, in which its read data is taken.
+register clock is out of reset. ``apb_pready`` is low from the third
+``apb_pclk`` edge after ``apb_presetn`` falls to the third edge after it rises.
+A transfer under way then waits, and its read data is loaded at that edge.
 ``apb_pprot`` is ignored.
 
 .. list-table::
@@ -406,14 +410,20 @@ register reset gets one wait state, in which its read data is taken.
      - 0
      - beats dropped for a missing tile start, modulo 2^16 [15:0]
 
+Bits that the table does not name read as 0, and writes to them are ignored.
 A read or write of any other offset, and a write to a read-only register,
 completes with ``apb_pslverr`` high and changes nothing. A write changes only
-the bytes whose ``apb_pstrb`` bit is set. In ``ERRORS`` a 1 written to a flag
-clears it. A flag set by the core in the same period as the clearing write
-stays set.
+the bytes whose ``apb_pstrb`` bit is set. A 1 written to a flag of ``ERRORS``
+clears it as the register showed it when the write was made. A flag that the
+core sets after that copy was taken stays set, and shows again within eight
+register-clock cycles.
+
+``BUSY`` is 1 while a tile is open, from the acceptance of its first beat to
+that of its last. Outputs of the tile can still be owed after it clears.
 
 ``CTRL.INTAKE_EN`` is carried to the core clock and takes effect at the next
-tile start. A tile already open runs to its end. With ``INTAKE_EN`` clear, the
+tile start. A change of ``INTAKE_EN`` reaches the intake within four ``clk``
+cycles after the write's access phase ends. A tile already open runs to its end. With ``INTAKE_EN`` clear, the
 engine finishes the open tile and then holds ``s_axis_tready`` low.
 
 ``STATUS``, ``ERRORS``, ``TILES`` and ``DROPPED`` are held in the core clock
@@ -427,8 +437,8 @@ Resets
 ------
 
 Each reset pin is sampled by a two-stage synchroniser in its own clock
-domain, so both assertion and release take effect two clock edges after the
-pin changes. Every register behind a synchroniser uses a synchronous reset,
+domain, so the registers behind it enter and leave reset at the third edge of
+its clock after the pin changes. Every register behind a synchroniser uses a synchronous reset,
 and an asynchronous assertion would reach their data inputs at an arbitrary
 point of the cycle. A reset pin must stay low for at least three cycles of its
 clock, and that clock must run during the reset. In scan mode both
@@ -457,7 +467,7 @@ synchronisers are bypassed.
      - both of the above. The two resets must overlap by at least four
        ``apb_pclk`` cycles, so that the register copies restart cleanly.
 
-After the release of either reset the first transfer on that port is served
-normally: an APB access in the first ``apb_pclk`` cycle after
-``apb_presetn`` is released completes, and a tile start in the first ``clk``
-cycle in which ``s_axis_tready`` is high is accepted.
+After the release of either reset the first transfer on that port is served: an
+APB access in the first ``apb_pclk`` cycle after ``apb_presetn`` is released
+completes with one wait state, and a tile start in the first ``clk`` cycle in
+which ``s_axis_tready`` is high is accepted.

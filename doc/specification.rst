@@ -512,6 +512,9 @@ own positions, by the reach of the levels above. Every code block is
 therefore emitted in parts, while its own input blocks and the blocks to the
 right of, below and diagonally below them are processed. Every beat carries
 its code block and position in its tag, and no coefficients are held back.
+With an ``l23`` receiver of depth 16 or more that returns credits at once,
+every level-2 and level-3 code block has left within 1,024 cycles after the
+last beat of the input block that completes it.
 
 ``model/completion.py`` derives the last input row and column of every
 position from the lifting itself and follows each through the block scan. It
