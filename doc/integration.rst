@@ -24,13 +24,13 @@ Clocks and resets
    * - ``apb_pclk``
      - 100 MHz register clock, asynchronous to ``clk``
    * - ``rst_n``
-     - core reset, active low: the registers behind it enter and leave reset
-       at the third ``clk`` edge after the pin changes; at least three
-       ``clk`` cycles low
+     - core reset, active low, held low for at least three ``clk`` cycles.
+       The registers behind it enter and leave reset at the third ``clk``
+       edge after the pin changes.
    * - ``apb_presetn``
-     - register reset, active low: the registers behind it enter and leave
-       reset at the third ``apb_pclk`` edge after the pin changes; at least
-       three ``apb_pclk`` cycles low
+     - register reset, active low, held low for at least three ``apb_pclk``
+       cycles. The registers behind it enter and leave reset at the third
+       ``apb_pclk`` edge after the pin changes.
    * - ``scan_en``, ``scan_mode``
      - tied low in functional operation
 
