@@ -218,7 +218,9 @@ static IR drop to 3% of 0.63 V (18.9 mV) on each rail. Fed over its own
 supply pins, the release run c4's final block drops 10.6 mV on ``VDD`` and
 11.6 mV on ``VSS`` with the workload's power at TT (124.9 mW), so the
 chip's grid may drop at most 8.3 mV on ``VDD`` and 7.3 mV on ``VSS`` up to
-the pins (r4e: 10.1 and 10.8 mV).
+the pins (r4e: 10.1 and 10.8 mV). The sign-off run states the drop as a share
+of 0.7 V, the supply of its power run, and judges it against 2.7% of that,
+which is the specification's 18.9 mV.
 
 Timing at the ports
 -------------------
@@ -389,8 +391,10 @@ database, from which the pin positions, the clock arrivals, the IR drop and
 the figures below marked c4 were read.
 
 * The block is not signed off: the sign-off leaves rtl open (a fault of the
-  check, which the project's clone check and gatesim stand in for) and the
-  goal on tile cycles times lanes (67,552 against 65,536).
+  check, which the project's clone check and gatesim stand in for) and two
+  goals, tile cycles times lanes (67,552 against 65,536) and the level-1
+  latency spread (8 cycles against 0: up to 36 cycles at the right and
+  bottom tile edges against 28 in the interior).
 * On c4, as on c3, the comparison fails at 4 output checks at each corner, on
   ``l1_tag[0]`` and ``s_axis_tready``, by up to 4.3 ps at SS and 5.7 ps at
   FF (``s_axis_tready`` hold); the inputs agree within 0.1 ps.
@@ -419,8 +423,6 @@ the figures below marked c4 were read.
   uses them.
 * ASAP7 has one set of extraction rules, so the SS and FF extractions are
   the same file.
-* The sign-off run states IR drop as a share of 0.7 V, the supply of its
-  power run, where the specification takes 0.63 V.
 * The level-1 stage-slack spread was 204.5 ps against 120 ps on r4e; on c4
   (as on c3) it is 105.2 ps, within the limit, as ``stage_spread.rpt``
   shows.

@@ -47,6 +47,10 @@ items are open, each with its figure:
   enters in 16,888 cycles from first to last beat against 16,384, because
   the right- and bottom-edge beats need flush cycles at four lanes (design
   review R1).
+* goals: the level-1 latency spread, 8 cycles against 0: 28 cycles in the
+  interior and up to 36 at the right and bottom tile edges, where one beat
+  completes several positions that leave one a cycle (row
+  `dwt:goals:l1_latency_spread`).
 * The detailed route needs swap on a 48 GB machine: 48.9 GB resident and
   up to 64.7 GB with swap at 12 threads (row `route-memory`).
 * Utilisation 52.9% in the outline frozen at RTL freeze, against 54%.
@@ -69,8 +73,7 @@ from a clean checkout at 5a686e3, then `make views`.
 | clock `clk` | 888 ps at SS | met, +11.9 ps at SS with the sign-off's extraction | signoff slack |
 | hold | met at SS and FF | met, +4.3 ps at FF, +18.6 ps at SS, in both modes | signoff slack |
 | port registers | within 44.4 ps of the mean clock arrival | 20.3 ps at worst; clock-pin slew 58.2 ps against 60 at TT | signoff clocks |
-| level-1 latency, interior | equal for every coefficient | 28 cycles, every interior coefficient | bench `workload` |
-| level-1 latency, largest | 36 cycles | 36 cycles | bench, every run |
+| level-1 latency fixed, at most 36, equal in both filters | one latency for every position, 36 cycles at most, the same in 5/3 and 9/7 | 28 cycles in the interior in both filters; **up to 36 at the right and bottom edges** (missed: edge offsets of up to 8 cycles in 9/7 and 3 in 5/3; goal `l1_latency_spread` 8 against 0) | bench, signoff goals |
 | 9/7 tile of 256, first to last beat | 16,384 cycles | **16,888 cycles** (missed) | bench `workload` |
 | tile cycles times lanes | 65,536 at most | **67,552** (missed) | signoff goals |
 | cells | 140,000 planned (the frozen RTL at four lanes); first estimate about 48,000 placed instances | 130,644 after synthesis; 146,913 placed on the final block | signoff size; the estimate and why it was left: runs/lanes.rst |
@@ -79,7 +82,7 @@ from a clean checkout at 5a686e3, then `make views`.
 | SLVT share | 35% at most | 3.1% of the cells | `make vt-share` |
 | steering-register fanout | 32 sinks at most | 32 at most (741 steering registers, 244 copies) | `make steering-fanout` |
 | router violations | none | none; 891,963 um of wire, 1,547,163 vias | signoff routing |
-| static IR drop | 3% at most | 11.6 mV (1.66%) on VSS, 10.6 mV (1.51%) on VDD | signoff ir |
+| static IR drop | 3% of 0.63 V (18.9 mV) on each rail | 11.6 mV (1.84%) on VSS, 10.6 mV (1.68%) on VDD | signoff ir (2.7% of its 0.7 V power run) |
 | power | | 124.9 mW on the workload at TT, 1.2 mW of it leakage | signoff power |
 | CI time | 20 minutes | 17 min 1 s at 3 threads at 6192454, the release commit's code, beside the release run (16 min 4 s at 9bc08c8) | runs/ci.rst |
 
@@ -87,9 +90,9 @@ from a clean checkout at 5a686e3, then `make views`.
 
 Each is a row in `signoff/pending`, with its figure from c4 and its cause.
 
-* rtl (`tool:`), the tile intake and the tile-cycles goal, the route's
-  memory, utilisation and the timing models, as listed under Release 1.0
-  above.
+* rtl (`tool:`), the tile intake and the tile-cycles goal, the level-1
+  latency at the tile edges (goal `l1_latency_spread`), the route's memory,
+  utilisation and the timing models, as listed under Release 1.0 above.
 
 Closed by the closure work, each with its record: equiv (runs/equiv.rst),
 setup at SS (runs/r4e.rst), the level-1 stage spread (105.2 ps; the ECO's
