@@ -289,3 +289,13 @@ passed: the flow gates, the function sign-off (lock, design, bench,
 coverage, mutants 2 of 2 at 774 s), the early sign-off (lock, placement,
 constrained, exceptions, sdc) and the floorplan check without its
 scan-chain item.
+
+CI at e38bab2 (the documents of issues 25 and 26 and the new limits; code of
+5a686e3 with one comment changed in ``flow/setup.tcl``) passed through
+``.ci/run`` from a fresh clone with an empty HOME and a bare environment at
+``CI_THREADS=3`` in 27 min 36 s (1,656 s), beside run c5's synthesis and
+global placement at 12 threads. Every step passed (mutants 2 of 2 at
+1,184 s, against 774 s beside c4's release run), and the time is over the
+20 minutes aimed at. It shares the machine with c5's 12 threads, so it
+does not measure CI alone; the last run without a 12-thread job beside it
+took 17 min 1 s.

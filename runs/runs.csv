@@ -76,3 +76,4 @@ c3,968d754 (closing run from 0742142; rest of the recipe at e9478c4),final after
 ci-9bc08c8,968d754,CI (.ci/run),,,,,,,,every step passed in 16 min 4 s at CI_THREADS=3 with the function sign-off and the flow side by side; beside c3's release run
 c4,968d754 (closing and release run; make signoff from a clean clone at 5a686e3),final after ECO (full sign-off),11.9,0,4.3,0,0,23678,146913,SIGNOFF OPEN (26 passed; open rtl goals); make signoff ran uninterrupted in 5 h 4 min 34 s with exit status 0; every stage database the same as c3's; 43 threshold swaps in the ECO (18 hold; 25 stage spread); stage spread 105.2 ps; route 2 h 30 min at 12 threads with 48.9 GB resident and up to 64.7 GB with swap
 ci-6192454,968d754,CI (.ci/run),,,,,,,,"every step passed in 17 min 1 s at CI_THREADS=3 from a fresh clone at 6192454 (code of the release commit 5a686e3), beside c4's release run and views"
+ci-e38bab2,968d754,CI (.ci/run),,,,,,,,"every step passed in 27 min 36 s at CI_THREADS=3 from a fresh clone at e38bab2 (documents and limits after the release; one comment in flow/setup.tcl), beside c5's synthesis and global placement at 12 threads"
