@@ -38,3 +38,6 @@ the project's checks on its final database, the release run and the views.
 ``c4.rst`` records the closing and release run c4: ``make signoff`` from a
 clean clone without a stop, its full sign-off and project checks, the
 release run and the views.
+``c5.rst`` records run c5, the flow again after the limits were tightened,
+stopped before the detailed route, and the function items run under the
+new limits.

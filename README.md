@@ -25,7 +25,9 @@ The release commit is 5a686e3, and the release run is c4 (runs/c4.rst):
 build folder, which ran every stage without a stop (5 h 4 min 34 s, exit
 status 0), then `make views FLOW_VARIANT=eco`. It routes the RTL of 968d754,
 and every stage database is the same as that of the earlier closing run c3.
-The commits after 5a686e3 change documents and records only. The full
+The commits after 5a686e3 change documents, records, the pending rows, the
+limits (tightened after the release, below) and one comment in
+`flow/setup.tcl`, and no RTL, constraint or flow setting. The full
 sign-off of the final database:
 
     SIGNOFF OPEN dwt (not signed off): 26 passed; open: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -35,6 +37,18 @@ and `signoff run signoff/dwt.toml --release` on the same database:
     SIGNOFF FAIL dwt (not signed off): 27 passed; failed: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 (`-j 3 --out build/signoff/release`, beside the full run; under `--release` nothing may be open, so the two open items fail.)
+
+These verdicts were given under the limits at the release. Since then the
+IR-drop limit is 2.7% of the sign-off's 0.7 V power run (3% of 0.63 V), and
+the goal `l1_latency_spread` reads the largest level-1 latency against the
+interior one. Under them the bench's goals read `l1_latency_spread` 8
+against 0 (open, row `dwt:goals:l1_latency_spread`) and tile cycles times
+lanes 67,552 (open), with `signoff run --only lock,design,bench,goals` at
+7e9d551 (runs/c5.rst). The ir item and the layout items of goals were not
+run under the new limits, because c4's final database is not on this
+machine and run c5, which was to rebuild it, was stopped before the detailed
+route, since this machine took about twice c4's time for every stage. c4's drop
+(11.6 mV, 1.66% of 0.7 V) is under 2.7% by arithmetic on c4's record only.
 
 **The block is not signed off.** Only SIGNOFF PASS signs it off, and these
 items are open, each with its figure:
@@ -84,7 +98,7 @@ from a clean checkout at 5a686e3, then `make views`.
 | router violations | none | none; 891,963 um of wire, 1,547,163 vias | signoff routing |
 | static IR drop | 3% of 0.63 V (18.9 mV) on each rail | 11.6 mV (1.84%) on VSS, 10.6 mV (1.68%) on VDD | signoff ir (2.7% of its 0.7 V power run) |
 | power | | 124.9 mW on the workload at TT, 1.2 mW of it leakage | signoff power |
-| CI time | 20 minutes | 17 min 1 s at 3 threads at 6192454, the release commit's code, beside the release run (16 min 4 s at 9bc08c8) | runs/ci.rst |
+| CI time | 20 minutes | 17 min 1 s at 3 threads at 6192454, the release commit's code, beside the release run (16 min 4 s at 9bc08c8); 27 min 36 s at e38bab2 beside c5's 12-thread stages on a slower machine | runs/ci.rst |
 
 ## Open
 
@@ -93,6 +107,8 @@ Each is a row in `signoff/pending`, with its figure from c4 and its cause.
 * rtl (`tool:`), the tile intake and the tile-cycles goal, the level-1
   latency at the tile edges (goal `l1_latency_spread`), the route's memory,
   utilisation and the timing models, as listed under Release 1.0 above.
+* Not judged under the tightened limits: ir and the layout items of goals,
+  which need a final database (runs/c5.rst).
 
 Closed by the closure work, each with its record: equiv (runs/equiv.rst),
 setup at SS (runs/r4e.rst), the level-1 stage spread (105.2 ps; the ECO's
