@@ -423,8 +423,9 @@ that of its last. Outputs of the tile can still be owed after it clears.
 
 ``CTRL.INTAKE_EN`` is carried to the core clock and takes effect at the next
 tile start. A change of ``INTAKE_EN`` reaches the intake within four ``clk``
-cycles after the write's access phase ends. A tile already open runs to its end. With ``INTAKE_EN`` clear, the
-engine finishes the open tile and then holds ``s_axis_tready`` low.
+cycles after the write's access phase ends. A tile already open runs to its
+end. With ``INTAKE_EN`` clear, the engine finishes the open tile and then holds
+``s_axis_tready`` low.
 
 ``STATUS``, ``ERRORS``, ``TILES`` and ``DROPPED`` are held in the core clock
 and copied to the register clock. A read returns a copy that is at most
@@ -436,13 +437,13 @@ after the reset.
 Resets
 ------
 
-Each reset pin is sampled by a two-stage synchroniser in its own clock
-domain, so the registers behind it enter and leave reset at the third edge of
-its clock after the pin changes. Every register behind a synchroniser uses a synchronous reset,
-and an asynchronous assertion would reach their data inputs at an arbitrary
-point of the cycle. A reset pin must stay low for at least three cycles of its
-clock, and that clock must run during the reset. In scan mode both
-synchronisers are bypassed.
+Each reset pin is sampled by a two-stage synchroniser in its own clock domain,
+so the registers behind it enter and leave reset at the third edge of its clock
+after the pin changes. Every register behind a synchroniser uses a synchronous
+reset, and an asynchronous assertion would reach their data inputs at an
+arbitrary point of the cycle. A reset pin must stay low for at least three
+cycles of its clock, and that clock must run during the reset. In scan mode
+both synchronisers are bypassed.
 
 .. list-table::
    :header-rows: 1
