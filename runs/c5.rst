@@ -74,9 +74,11 @@ stages after it ran alone and took 2.0 to 2.1 times c4's. The floorplan
 row gives the last of its four steps' databases.
 
 c4's stage databases were not kept and their SHA-1 values are not in the
-records, so the table above cannot be compared with c4 digit by digit. What
-the logs give matches c4 exactly: the global route's 1,142,300 um of wire,
-and every line of the repairs before detailed routing::
+records, so the table above cannot be compared with c4 digit by digit. The
+global route gave c4's 1,142,300 um of wire. Of the repairs before detailed
+routing, the two round-2 lines below are those that runs/c4.rst gives for
+c4, and all six are those that runs/c1.rst gives for c1. The lines that
+neither record holds (the clock and input buffer steps) were not compared::
 
     repair after the moves, on their global route: slow setup WNS -13.6 ps, hold WNS 10.2 ps
     repair after the moves, on their global route: fast setup WNS 147.9 ps, hold WNS -6.1 ps

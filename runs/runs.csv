@@ -77,4 +77,4 @@ ci-9bc08c8,968d754,CI (.ci/run),,,,,,,,every step passed in 16 min 4 s at CI_THR
 c4,968d754 (closing and release run; make signoff from a clean clone at 5a686e3),final after ECO (full sign-off),11.9,0,4.3,0,0,23678,146913,SIGNOFF OPEN (26 passed; open rtl goals); make signoff ran uninterrupted in 5 h 4 min 34 s with exit status 0; every stage database the same as c3's; 43 threshold swaps in the ECO (18 hold; 25 stage spread); stage spread 105.2 ps; route 2 h 30 min at 12 threads with 48.9 GB resident and up to 64.7 GB with swap
 ci-6192454,968d754,CI (.ci/run),,,,,,,,"every step passed in 17 min 1 s at CI_THREADS=3 from a fresh clone at 6192454 (code of the release commit 5a686e3), beside c4's release run and views"
 ci-e38bab2,968d754,CI (.ci/run),,,,,,,,"every step passed in 27 min 36 s at CI_THREADS=3 from a fresh clone at e38bab2 (documents and limits after the release; one comment in flow/setup.tcl), beside c5's synthesis and global placement at 12 threads"
-c5,"968d754 (make signoff from a clean clone at 7e9d551, code of 5a686e3)",repairs before detailed routing (stopped before the router's first iteration),6.0,,7.9,0,,,,"stopped by hand at 22:21 because this machine runs each stage about twice as long as c4 and make signoff would need about ten hours; global route 1,142,300 um and every repair line the same as c4's; no final database, so ir and the layout items of goals were not run under the tightened limits"
+c5,"968d754 (make signoff from a clean clone at 7e9d551, code of 5a686e3)",repairs before detailed routing (stopped before the router's first iteration),6.0,,7.9,0,,,,"stopped by hand at 22:21 because this machine runs each stage about twice as long as c4 and make signoff would need about ten hours; global route 1,142,300 um and the round-2 repair lines the same as c4's record and all six as c1's; no final database, so ir and the layout items of goals were not run under the tightened limits"

@@ -107,8 +107,9 @@ Each is a row in `signoff/pending`, with its figure from c4 and its cause.
 * rtl (`tool:`), the tile intake and the tile-cycles goal, the level-1
   latency at the tile edges (goal `l1_latency_spread`), the route's memory,
   utilisation and the timing models, as listed under Release 1.0 above.
-* Not judged under the tightened limits: ir and the layout items of goals,
-  which need a final database (runs/c5.rst).
+
+Not judged under the tightened limits, and not a row of its own: ir and the
+layout items of goals, which need a final database (runs/c5.rst).
 
 Closed by the closure work, each with its record: equiv (runs/equiv.rst),
 setup at SS (runs/r4e.rst), the level-1 stage spread (105.2 ps; the ECO's
