@@ -328,8 +328,9 @@ requires all of these:
 * no flush cycle is due (below),
 * between tiles, ``CTRL.INTAKE_EN`` is set.
 
-``s_axis_tready`` is high in every cycle in which all of these hold. A credit
-or LL1 entry returned in one cycle counts from the next.
+``s_axis_tready`` is high in every cycle in which all of these hold, except
+the first cycle with ``*_linkup`` high after a core reset. A credit or LL1
+entry returned in one cycle counts from the next.
 
 A beat that completes ``n`` level-1 positions is followed by ``n - 1`` flush
 cycles with ``s_axis_tready`` low, because ``l1`` carries one position a cycle.
