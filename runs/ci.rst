@@ -299,3 +299,9 @@ global placement at 12 threads. Every step passed (mutants 2 of 2 at
 20 minutes aimed at. It shares the machine with c5's 12 threads, so it
 does not measure CI alone; the last run without a 12-thread job beside it
 took 17 min 1 s.
+
+The landing of 4657942 ran the CI test and reported a pass in 1,429 s
+(23 min 49 s). The report gives neither the thread count nor what else ran
+on the machine, and no log of it is kept. It is also over the 20 minutes
+aimed at, so the time stands as a miss in row ``ci-time`` of
+``signoff/pending``.

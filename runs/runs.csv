@@ -78,3 +78,4 @@ c4,968d754 (closing and release run; make signoff from a clean clone at 5a686e3)
 ci-6192454,968d754,CI (.ci/run),,,,,,,,"every step passed in 17 min 1 s at CI_THREADS=3 from a fresh clone at 6192454 (code of the release commit 5a686e3), beside c4's release run and views"
 ci-e38bab2,968d754,CI (.ci/run),,,,,,,,"every step passed in 27 min 36 s at CI_THREADS=3 from a fresh clone at e38bab2 (documents and limits after the release; one comment in flow/setup.tcl), beside c5's synthesis and global placement at 12 threads"
 c5,"968d754 (make signoff from a clean clone at 7e9d551, code of 5a686e3)",repairs before detailed routing (stopped before the router's first iteration),6.0,,7.9,0,,,,"stopped by hand at 22:21 because this machine runs each stage about twice as long as c4 and make signoff would need about ten hours; global route 1,142,300 um and the round-2 repair lines the same as c4's record and all six as c1's; no final database, so ir and the layout items of goals were not run under the tightened limits"
+ci-4657942,968d754,CI (landing),,,,,,,,"the landing of 4657942 reported the CI test passed in 1,429 s (23 min 49 s); thread count and load not given by the report and no log kept; over the 20 minutes aimed at (row ci-time)"

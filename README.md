@@ -98,15 +98,19 @@ from a clean checkout at 5a686e3, then `make views`.
 | router violations | none | none; 891,963 um of wire, 1,547,163 vias | signoff routing |
 | static IR drop | 3% of 0.63 V (18.9 mV) on each rail | 11.6 mV (1.84%) on VSS, 10.6 mV (1.68%) on VDD | signoff ir (2.7% of its 0.7 V power run) |
 | power | | 124.9 mW on the workload at TT, 1.2 mW of it leakage | signoff power |
-| CI time | 20 minutes | 17 min 1 s at 3 threads at 6192454, the release commit's code, beside the release run (16 min 4 s at 9bc08c8); 27 min 36 s at e38bab2 beside c5's 12-thread stages on a slower machine | runs/ci.rst |
+| CI time | 20 minutes | 17 min 1 s at 3 threads at 6192454, the release commit's code, beside the release run (16 min 4 s at 9bc08c8); **27 min 36 s** at e38bab2 beside c5's 12-thread stages on a slower machine, and **23 min 49 s** at the landing of 4657942 (missed, row `ci-time`) | runs/ci.rst |
 
 ## Open
 
-Each is a row in `signoff/pending`, with its figure from c4 and its cause.
+Each is a row in `signoff/pending`, with its figure (from c4 unless named)
+and its cause.
 
 * rtl (`tool:`), the tile intake and the tile-cycles goal, the level-1
   latency at the tile edges (goal `l1_latency_spread`), the route's memory,
   utilisation and the timing models, as listed under Release 1.0 above.
+* CI time (row `ci-time`): 17 min 1 s at the release commit's code, but
+  27 min 36 s at e38bab2 on a slower machine and 23 min 49 s at the landing
+  of 4657942, against the 20 minutes aimed at (runs/ci.rst).
 
 Not judged under the tightened limits, and not a row of its own: ir and the
 layout items of goals, which need a final database (runs/c5.rst).
@@ -114,9 +118,8 @@ layout items of goals, which need a final database (runs/c5.rst).
 Closed by the closure work, each with its record: equiv (runs/equiv.rst),
 setup at SS (runs/r4e.rst), the level-1 stage spread (105.2 ps; the ECO's
 stage-spread swaps on the routed block, runs/c4.rst, runs/c3.rst and runs/spread.rst),
-the clock tree and hold (runs/clock.rst), CI time (runs/ci.rst), and the
-closing run itself: `make signoff` from a clean checkout without a stop
-(c4, runs/c4.rst).
+the clock tree and hold (runs/clock.rst), and the closing run itself:
+`make signoff` from a clean checkout without a stop (c4, runs/c4.rst).
 
 ## Building and testing
 
